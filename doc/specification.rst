@@ -543,9 +543,12 @@ Every group stays under the limit of 30%.
 
 Each tile has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top
 joins them into sixteen chains, four a group. Chain c of group g runs from
-``scan_in[4g + c]`` through chain c of ``u_tile_g``, chain c of
-``u_tile_(7-g)`` and a quarter of the group's top registers to
-``scan_out[4g + c]``. Every chain stays inside one group, so no shift path
+``scan_in[4g + c]`` through a quarter of the group's top registers, chain c
+of ``u_tile_g`` and chain c of ``u_tile_(7-g)`` to ``scan_out[4g + c]``.
+The top's registers lead, so that a shift run with the tiles as their RTL,
+whose ``scan_out`` is tied low, still shifts the pattern through them. A
+synchroniser's first stage shifts straight into its own second stage.
+Every chain stays inside one group, so no shift path
 crosses groups and the staggered edges cause no hold path in shift. The
 longest chain, in group 0, holds 1,560 flops, which shift in 6.24 us.
 

@@ -362,7 +362,7 @@ foreach net {VDD VSS} {
 verdict [expr {$wrong == 0 && $crowded == 0}] \
   "M7 one track in three blocked: [array size blocked] of $count tracks, $wrong out of pattern, $crowded supply straps on them"
 
-# Top chains: scan_in k runs through tile k/4, the top's flops of its group
+# Top chains: scan_in k runs through the top's flops of its group, tile k/4
 # and tile 7-k/4 to scan_out k
 set covered {}
 set chains_ok 1

@@ -5,7 +5,7 @@
 # Stages rerun by content, with stamp_run from tile.mk.
 TOP_BUILD   := build/crookston_iq
 TOP_FLOW    := flow/crookston_iq
-TOP_THREADS := 4
+TOP_THREADS := 8
 FLAT_BUILD  := build/flat
 
 # ----------------------------------------------------------------------------

@@ -242,10 +242,12 @@ global_placement -timing_driven -density 0.60
 # Scan chains
 # ----------------------------------------------------------------------------
 # Group g holds tiles g and 7-g, whose four chains the RTL joins end to end.
-# The top's own flops of group g are cut into each of those four links, a
-# quarter of them each, so every chain stays on one scan clock. A flop's
-# group is the scan clock port that reaches its clock pin back through the
-# clock muxes.
+# The top's own flops of group g lead those four chains, a quarter of them
+# each, between the scan_in port and tile g, so every chain stays on one
+# scan clock. They lead because a tile simulated as its RTL ties scan_out
+# low, and top flops behind it would then shift only zeros in the shift
+# run that gives sign-off its activity. A flop's group is the scan clock
+# port that reaches its clock pin back through the clock muxes.
 set tile_chains 4
 set groups 4
 
@@ -281,40 +283,6 @@ foreach inst [$block getInsts] {
   lappend members($group) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each link runs from tile g's scan_out to tile 7-g's scan_in. The
-# buffers that placement put on it go first, since the link is cut.
-proc chain_link {block group chain} {
-  set source [[$block findInst u_tile_$group] findITerm "scan_out\[$chain\]"]
-  set target [[$block findInst u_tile_[expr {7 - $group}]] findITerm "scan_in\[$chain\]"]
-  set buffers {}
-  set net [$source getNet]
-  while {$net ne "NULL" && $net ne [$target getNet]} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers [$inst getName]
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-  if {$net eq "NULL"} {
-    utl::error FLW 51 "tile $group chain $chain does not run into tile [expr {7 - $group}]"
-  }
-
-  # Each buffer's output net is merged into its input net.
-  foreach name $buffers {
-    set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    foreach iterm [$output getITerms] { $iterm connect $input }
-    odb::dbNet_destroy $output
-  }
-  return [list $source $target]
-}
-
 set band [expr {10 * 0.27 * $dbu}]
 for {set group 0} {$group < $groups} {incr group} {
   set flops [lsort -integer -index 1 $members($group)]
@@ -331,12 +299,36 @@ for {set group 0} {$group < $groups} {incr group} {
     }
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
+    set order($chain) [lmap entry $ordered { lindex $entry 0 }]
+  }
 
-    lassign [chain_link $block $group $chain] source target
-    set previous [$source getNet]
+  # A synchroniser's first stage shifts straight into its own second
+  # stage, so that its output reaches no other flop and no chain end. The
+  # pair stands where the second stage stood, never first in its chain.
+  foreach first [lmap entry $members($group) { lindex $entry 0 }] {
+    set name [$first getName]
+    if {![regexp {^(.*_sync)\.first(.*)$} $name -> prefix suffix]} continue
+    set second [$block findInst "$prefix.q$suffix"]
+    if {$second eq "NULL"} { utl::error FLW 53 "$name has no second stage $prefix.q$suffix" }
+    for {set chain 0} {$chain < $tile_chains} {incr chain} {
+      set order($chain) [lsearch -all -inline -not -exact $order($chain) $first]
+    }
+    for {set chain 0} {$chain < $tile_chains} {incr chain} {
+      set at [lsearch -exact $order($chain) $second]
+      if {$at < 0} continue
+      set order($chain) [lreplace $order($chain) $at $at]
+      set order($chain) [linsert $order($chain) [expr {max(1, $at)}] $first $second]
+      break
+    }
+    if {$at < 0} { utl::error FLW 54 "[$second getName] is not in group $group" }
+  }
+
+  for {set chain 0} {$chain < $tile_chains} {incr chain} {
+    set target [[$block findInst u_tile_$group] findITerm "scan_in\[$chain\]"]
+    set previous [$target getNet]
+    if {$previous eq "NULL"} { utl::error FLW 51 "u_tile_$group scan_in\[$chain\] has no net" }
     $target disconnect
-    foreach entry $ordered {
-      set inst [lindex $entry 0]
+    foreach inst $order($chain) {
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
       if {[$output getNet] eq "NULL"} {
