@@ -309,7 +309,7 @@ for {set group 0} {$group < $groups} {incr group} {
     set name [$first getName]
     if {![regexp {^(.*_sync)\.first(.*)$} $name -> prefix suffix]} continue
     set second [$block findInst "$prefix.q$suffix"]
-    if {$second eq "NULL"} { utl::error FLW 53 "$name has no second stage $prefix.q$suffix" }
+    if {$second eq "NULL"} { utl::error FLW 55 "$name has no second stage $prefix.q$suffix" }
     for {set chain 0} {$chain < $tile_chains} {incr chain} {
       set order($chain) [lsearch -all -inline -not -exact $order($chain) $first]
     }
@@ -320,7 +320,7 @@ for {set group 0} {$group < $groups} {incr group} {
       set order($chain) [linsert $order($chain) [expr {max(1, $at)}] $first $second]
       break
     }
-    if {$at < 0} { utl::error FLW 54 "[$second getName] is not in group $group" }
+    if {$at < 0} { utl::error FLW 56 "[$second getName] is not in group $group" }
   }
 
   for {set chain 0} {$chain < $tile_chains} {incr chain} {
