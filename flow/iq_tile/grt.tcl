@@ -17,7 +17,9 @@ source flow/iq_tile/common.tcl
 # crossed by three M2 tracks, and the detailed router put two neighbours on
 # one track in a fifth of them: their V1 pads then stand 26 nm apart, under
 # the M2 end-to-end spacing of 31 nm, and no later pass moved them. The
-# inputs of AO222x2 stand in two groups, and C1 and C2 share a net.
+# inputs of AO222x2 stand in two groups, and C1 and C2 share a net. The
+# swap comes before the first parasitics estimate: made after it, hold
+# repair stopped with EST-0104 (inconsistent parasitics state).
 set block [ord::get_db_block]
 set swapped 0
 foreach inst [$block getInsts] {
