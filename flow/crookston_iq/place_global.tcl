@@ -251,7 +251,9 @@ global_placement -timing_driven -density 0.60
 set tile_chains 4
 set groups 4
 
-proc clock_group {iterm} {
+# The first clock port, of those the pattern matches, that reaches a clock
+# pin back through the clock muxes, or an empty string
+proc clock_port {iterm pattern} {
   set seen [dict create]
   set front [list [$iterm getNet]]
   for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
@@ -260,7 +262,7 @@ proc clock_group {iterm} {
       if {[dict exists $seen $net]} continue
       dict set seen $net 1
       foreach bterm [$net getBTerms] {
-        if {[regexp {^scan_clk_([0-9])$} [$bterm getName] -> group]} { return $group }
+        if {[regexp $pattern [$bterm getName]]} { return [$bterm getName] }
       }
       foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} continue
@@ -271,6 +273,11 @@ proc clock_group {iterm} {
     }
     set front $next
   }
+  return ""
+}
+
+proc clock_group {iterm} {
+  if {[regexp {^scan_clk_([0-9])$} [clock_port $iterm {^scan_clk_[0-9]$}] -> group]} { return $group }
   return -1
 }
 
@@ -321,6 +328,20 @@ for {set group 0} {$group < $groups} {incr group} {
       break
     }
     if {$at < 0} { utl::error FLW 56 "[$second getName] is not in group $group" }
+  }
+
+  # The flop before tile g runs on clk, as the tile does: a ring flop
+  # there makes a ring_clk to clk path into the tile's scan input in func,
+  # which the tile's view cannot show to be held by scan_en.
+  for {set chain 0} {$chain < $tile_chains} {incr chain} {
+    set last [lindex $order($chain) end]
+    if {[clock_port [$last findITerm CLK] {^(ring_)?clk$}] eq "clk"} continue
+    for {set at [expr {[llength $order($chain)] - 2}]} {$at >= 0} {incr at -1} {
+      set inst [lindex $order($chain) $at]
+      if {[clock_port [$inst findITerm CLK] {^(ring_)?clk$}] eq "clk" && ![string match *_sync.* [$inst getName]]} break
+    }
+    if {$at < 0} { utl::error FLW 61 "group $group chain $chain holds no clk flop to end on" }
+    set order($chain) [concat [lreplace $order($chain) $at $at] [list $inst]]
   }
 
   for {set chain 0} {$chain < $tile_chains} {incr chain} {
