@@ -13,8 +13,18 @@ if {![regexp -line {^overflow (\d+)$} $global -> overflow]} {
 if {![regexp -line {^congested_after_repair (\d+)$} $global -> after_repair]} {
   error "route_detail: no congested_after_repair line in reports/route_global.txt"
 }
-if {$overflow != 0 || $after_repair != 0} {
+# TOP_ROUTE_OVERFLOW_LIMIT lets a first full pass start the router on a
+# route whose overflow is at most that figure, for a complete picture of
+# the layout; the run's record then gives the overflow and where it lies.
+set limit 0
+if {[info exists ::env(TOP_ROUTE_OVERFLOW_LIMIT)] && $::env(TOP_ROUTE_OVERFLOW_LIMIT) ne ""} {
+  set limit $::env(TOP_ROUTE_OVERFLOW_LIMIT)
+}
+if {$overflow > $limit || $after_repair != 0} {
   error "route_detail: the global route overflows ($overflow, and $after_repair congested gcells after repair); fix the floorplan before detailed routing"
+}
+if {$overflow > 0} {
+  puts "route_detail: starting on a global route with overflow $overflow (TOP_ROUTE_OVERFLOW_LIMIT $limit)"
 }
 
 set top_input build/crookston_iq/5_1_grt.odb
@@ -25,6 +35,15 @@ if {![grt::have_routes]} { error "route_detail: 5_1_grt.odb holds no global rout
 # Layers as in the global route. The M7 blockages are obstructions, which
 # the router keeps clear.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# TOP_ROUTE_SNAPSHOTS names a folder for the database of every pass
+# (drt_iterN.odb), so that a route stopped at a deadline leaves its last
+# pass.
+if {[info exists ::env(TOP_ROUTE_SNAPSHOTS)] && $::env(TOP_ROUTE_SNAPSHOTS) ne ""} {
+  file mkdir $::env(TOP_ROUTE_SNAPSHOTS)
+  detailed_route_debug -snapshot_dir $::env(TOP_ROUTE_SNAPSHOTS)
+  set_debug_level DRT snapshot 1
+}
 tee -variable route_log {
   detailed_route -output_drc build/crookston_iq/reports/route_drc.rpt \
     -output_maze build/crookston_iq/logs/5_2_route_maze.log \
