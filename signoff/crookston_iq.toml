@@ -7,6 +7,10 @@ include = ["signoff/crookston_iq.limits.toml", "signoff/crookston_iq_sources.tom
 name    = "crookston_iq-$activity"
 design  = "design.json"
 
+# The top is read flat with its eight tiles, about 350,000 cells, so every
+# tool's time-out is taken four times.
+patience = 4
+
 # '-D activity=shift' is the second configuration, whose power and IR drop
 # take the shift run's activity. '-D stage=4_cts' (or 5_1_grt) points the
 # checks at an earlier database of the flow; placement, macros and grid run
