@@ -23,6 +23,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$open_supply} { utl::error FLW 110 "$open_supply supply pins on no net" }
 
+# Cells named as a net
+# insert_buffer gives a buffer and its output net one name when both are
+# asked for alike, as the tile splits of place_detail.tcl do, and a Verilog
+# reader then refuses the netlist (an instance and a wire of one name).
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[ord::get_db_block] findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_cell"
+    incr renamed
+  }
+}
+utl::info FLW 111 "$renamed cells renamed apart from a net of the same name"
+
 write_db build/crookston_iq/6_final.odb
 write_def build/crookston_iq/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] build/crookston_iq/6_final.v
