@@ -11,6 +11,11 @@ design  = "design.json"
 # tool's time-out is taken four times.
 patience = 4
 
+# The four group clocks keep a fixed phase to each other in both test
+# modes: aligned in capture and rising 1 ns apart in shift (specification,
+# section Modes), so paths between groups are timed, not crossings.
+related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
+
 # '-D activity=shift' is the second configuration, whose power and IR drop
 # take the shift run's activity. '-D stage=4_cts' (or 5_1_grt) points the
 # checks at an earlier database of the flow; placement, macros and grid run

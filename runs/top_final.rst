@@ -1,0 +1,156 @@
+=============================================================
+Run record: top first full pass, tree to GDS and sign-off
+=============================================================
+
+The top was rebuilt from synthesis with the committed scripts of commit
+c46b9df on 8 threads (``make top-final``), against the views that the
+tile's own flow wrote from its final database of ``runs/tile_final.rst``
+(``TILE_LEF`` and ``TILE_LIB`` from ``views/``, and the same SS and FF
+views for the tree). The views of the earlier top runs came from the
+tile's floorplan and tree stages instead. Synthesis reran because the
+shift constraints and the scan stitching had changed, and the top's own
+scan flops now lead every chain (section Scan). Global route ran without
+its repair (``TOP_ROUTE_REPAIR=0``), which had not finished in 27 minutes
+in the run before. Commit 7b59276 then gave the stitching's two new errors
+unused message numbers, which changes no database.
+
+The run reached a final database, GDS and a whole sign-off run, but its
+global route overflowed, its detailed route was cut after two passes, and
+its timing misses by about a nanosecond at SS. The figures below are this
+run's unless another run is named.
+
+Scan
+====
+
+The tiles' RTL ties ``scan_out`` low, and sign-off simulates the tiles as
+their RTL at this level. With the top's flops between tile g and tile
+7-g, they shifted only zeros in the shift run that gives sign-off its
+activity. ``place_global.tcl`` now cuts the top's flops of group g into
+the link from ``scan_in[4g + c]`` to tile g's ``scan_in[c]``, so they lead
+the chain. Each synchroniser's first stage is also moved to shift
+straight into its own second stage, never first in a chain, since in the
+placed top of ``runs/scan.rst`` the first stage of
+``u_ring_node.u_request_sync`` fed the scan input of another flop.
+FIGURE_SCAN
+
+Clock tree
+==========
+
+The tree builder read the final view's insertion, 216.9 ps from the
+tile's clock pin to its registers at SS, against 215.9 ps in the tree
+view of ``runs/top_route.rst``. The clock report of the tree stage
+follows.
+
+::
+
+    # Clock latency after the tree and balance, before repair
+    clock      corner    mean (ps)   min (ps)   max (ps)    sinks
+    clk        default       508.1      457.4      626.8     2052
+    ring_clk   default       513.0      509.7      514.6      109
+
+    tile       clock      corner     pin (ps)  + tile (ps)
+    u_tile_0   clk        default       294.5        511.4
+    u_tile_1   clk        default       319.2        536.2
+    u_tile_5   clk        default       316.2        533.2
+    u_tile_6   clk        default       320.4        537.3
+
+Insertion over both levels stays about 510 to 537 ps, against the
+specification's near 200 ps. The timing after the tree (``make
+top-cts-timing``, placement parasitics) is listed below.
+
+============  ==========  ==============  =========
+Mode, corner  WNS (ps)    TNS (ns)        hold (ps)
+============  ==========  ==============  =========
+func, SS      -1,052.1    -1,942.4        +25.5
+func, FF      -312.3      -120.6          +9.6
+shift, SS     +1,897.3    0               +25.5
+shift, FF     +2,285.8    0               +9.7
+capture, FF   +2,558.3    0               +9.1
+============  ==========  ==============  =========
+
+Func at SS is 85 ps worse than the tree of ``runs/top_route.rst``
+(-967.1 ps) on a placement that differs in the views and the scan
+stitching; the two causes were not separated.
+
+Global route
+============
+
+Global route after the tree used all 30 rounds, took 91 minutes against
+32 for the route of ``runs/top_route.rst``, and ended with 2,722
+overflowing gcell edges against none.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              961602        357145           37.14%             2 /  1 / 74
+    M3             1298248        550713           42.42%             1 /  3 / 411
+    M4             1109875        371679           33.49%             2 /  1 / 207
+    M5             1065376        293964           27.59%             1 /  4 / 477
+    M6              712581        106881           15.00%             2 /  1 / 1205
+    M7              633087         38672            6.11%             1 /  3 / 348
+    Total          5780769       1719054           29.74%             9 / 13 / 2722
+    [INFO GRT-0303] Global routing runtime = 01:31:18
+
+The congestion report puts 1,786 of the overflow between x = 104 and 136
+um, the spine and the tiles' edges beside it, in rows 0 and 1, and 666 at
+the north edge of row 0 (``runs/pictures/crookston_iq_route_global_tile_final.png``).
+In the picture the overflow runs as short wires from the spine into the
+tiles, where the tiles leave the top no track. The final view's
+obstruction on M1 to M6 starts 0.061 um inside the tile's pin edge, where
+the floorplan view's started at 0.54 um, because the tile's own router
+used that margin. The half micron that each tile beside the spine gave
+the top's pin access is gone, which matches where the overflow lies. This
+is read from the picture and the report; no route with the floorplan view
+on this placement was made to confirm it. Demand also rose, from
+1,542,591 to 1,719,054 tracks (11%), with 33,542 nets against 32,518;
+the share of that rise due to the views, the stitching or hold buffers
+was not separated.
+
+The timing on the route's own parasitics before repair was -4,737.5 ps
+setup, -7,812.4 ns TNS and -518.9 ps hold, against -4,092.8, -7,092.7 and
+-819.0 in the route of ``runs/top_route.rst``.
+
+Detailed route
+==============
+
+``route_detail.tcl`` refuses a route with overflow. For this first full
+pass it was given ``TOP_ROUTE_OVERFLOW_LIMIT=2722`` and
+``TOP_ROUTE_SNAPSHOTS``, and was stopped after its second pass so that the
+sign-off run could finish in the session. The router's counts follow.
+
+=====  ==========  ======  =====  =========  =========
+Pass   markers     shorts  time   peak (GB)  wire (um)
+=====  ==========  ======  =====  =========  =========
+0      44,559      12,133  23.0   9.2        n/r
+1      24,764      7,630   26.8   9.8        969,353
+=====  ==========  ======  =====  =========  =========
+
+After pass 1 the end-of-line keep-out markers (10,487) and shorts lead,
+spread over M2 to M5. The final stage and the GDS merge were then run by
+hand on the pass 1 snapshot with the steps of ``make top-final``
+(``drt_iter1.odb`` copied to ``5_2_route.odb``, ``final.tcl``, KLayout's
+``def2stream.py`` with the cells' and the tile's GDS, and the picture).
+``final.tcl`` took 91 s and the GDS merge about a minute.
+
+The first sign-off attempt on this database stopped in its netlist
+checks: Yosys refused ``final.v`` because 24 buffers and their output nets
+share a name (``clear_0_tiles15037``), which ``insert_buffer`` gives the
+tile splits of ``place_detail.tcl`` when its buffer and net names are
+asked for alike. ``final.tcl`` now renames such cells with a ``_cell``
+suffix, and the final stage and GDS were made again before the sign-off
+run below.
+
+Sign-off
+========
+
+SIGNOFF_SECTION
+
+What did not run
+================
+
+No route of this run is clean or free of overflow, so the routing, DRC and
+LVS figures describe a cut-short route on an overflowing global route, not
+the floorplan's capacity. The post-route repair did not run. The tile
+inside is the two-pass route of ``runs/tile_final.rst``, made before the
+pin access change of ``runs/tile_pin_access.rst``. The cause of the
+overflow was read, not tested by a second route.
