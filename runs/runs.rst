@@ -47,6 +47,10 @@ top, 28 um strip, run E    global route         -725.3      -558.9      +31.7   
 top, 28 um strip, tree     clock tree           -967.1      -1,787.3    +2.5        n/r        n/r     3,109      ``top_route.rst``
 top, 28 um strip, route    global route         -2,105.2    -4,565.0    -281.6      962        n/r     3,109      ``top_route.rst``
 top, 28 um strip, route    global route         -4,092.8    -7,092.7    -819.0      0          n/r     3,109      ``top_route.rst``
+tile, pin access swap      route, two passes    -324.2      -651.1      +5.4        0          4,833   5,687      ``tile_pin_access.rst``
+top, final views, tree     clock tree           -1,052.1    -1,942.4    +25.5       n/r        n/r     n/r        ``top_final.rst``
+top, final views, route    global route         -4,737.5    -7,812.4    -518.9      2,722      n/r     n/r        ``top_final.rst``
+top, first full pass       route, two passes    -4,740.0    -7,928.0    -401.6      2,722      24,764  n/r        ``top_final.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``
@@ -71,6 +75,14 @@ The third attempt's tile rows after the tree are timed with the built
 tree, hold at FF and areas without taps; the routed row is the flow's own
 report on the extracted final database, with the router's markers after
 its second pass, since the route was cut short there.
+
+The tile row of the pin access swap gives its global route's timing after
+that stage's repair (hold at FF) and the router's markers after two passes.
+The top rows of the final views give the tree stage's timing at SS on
+placement parasitics, the global route's timing on its own parasitics
+before repair, and the first full pass's sign-off slack in func at SS
+(hold at SS) with the router's markers after its second pass and the
+global route's overflow.
 
 The clock tree runs' hold is at SS; at FF it is +9.4 and +10.0 ps, and in
 capture at FF -336.2 and -215.6 ps. The rows of the 28 um north strip give the

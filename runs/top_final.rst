@@ -31,7 +31,10 @@ the chain. Each synchroniser's first stage is also moved to shift
 straight into its own second stage, never first in a chain, since in the
 placed top of ``runs/scan.rst`` the first stage of
 ``u_ring_node.u_request_sync`` fed the scan input of another flop.
-FIGURE_SCAN
+The map of the final databases (``doc/scan_map.rst``) reads chain 0 as
+"top (224), u_tile_0 chain 0 (668), u_tile_7 chain 0 (668)", with the
+group shares unchanged (26.5, 25.1, 25.0 and 23.4%), and every first stage
+now shifts into its own second stage.
 
 Clock tree
 ==========
@@ -143,7 +146,90 @@ run below.
 Sign-off
 ========
 
-SIGNOFF_SECTION
+Three sign-off runs were started on this final database. The table gives
+each group's result, from the first whole run (started after the rename,
+with ``-j 10``) unless the second (``-j 4``, with the four group clocks
+declared related) is named. Neither run finished: the kernel's
+out-of-memory killer stopped the first at 37.3 GB resident, with other
+runs on the machine, and the second at 47.9 GB, alone but for a bench run
+of 1.9 GB; both times in the routing, DRC and LVS part that reads the
+whole GDS with its eight routed tiles. So routing, drc, lvs, levels and
+record have no result, and ``runs/signoff.csv`` has no row of the top.
+Several FAILs below are pending rows of the unrouted top that nothing
+failed under any more; they were removed after the runs started, since
+each run reads ``signoff/pending`` when it starts.
+
+===========  ======  =======================================================
+Group        Result  Figure
+===========  ======  =======================================================
+lock         PASS    2 of 2
+size         PASS    cells inside the tiles not counted
+structure    FAIL    stale pending row only; the netlist reads clean
+design       PASS    14 of 14
+antenna      FAIL    stale pending row; the kit has no antenna rules
+crossings    OPEN    func: ``u_ring_node.ring_out_valid`` (ring_clk), the last
+                     top flop of chain 0, drives ``u_tile_0/scan_in[0]``;
+                     capture: 199,165 paths between group clocks in the first
+                     run, none in the second
+equiv        OPEN    16 of 10,592 tile inputs differ: the scan inputs of
+                     tiles 0 to 3, now driven by the top's leading flops
+bench        PASS    20 of 20
+coverage     PASS    3 of 3
+placement    FAIL    stale pending row only
+gatesim      OPEN    the synthesised netlist fails the reset run from seed1
+                     (load 46 issued without speculation); 23 of 24 pass
+grid         FAIL    stale pending row only
+macros       FAIL    stale pending row only
+rtl          OPEN    the 16 tile scan inputs; 15 of 2,165 registers'
+                     next states undecided
+parasitics   FAIL    stale pending row only
+electrical   OPEN    slew over 320 ps on 3,834 pins at SS, worst 3,798 ps on
+                     ``u_merge_north``; 81 pins over capacitance
+slack        OPEN    func setup -4,740 ps at SS, -4,167.7 TT, -3,878.9 FF
+                     (``u_dispatch.flush_rob_q[4]`` to a tile's
+                     ``bcast_valid``); hold -401.6 ps at SS, -430.0 FF;
+                     pulse width -909.6 ps on 28 clock pins
+corners      FAIL    stale pending row only
+power        FAIL    stale pending row only; each tile at its run's 11.7 mW
+ir           OPEN    func 3.35% VDD, 3.45% VSS; shift 2.24% and 2.34%, at
+                     (220.6, 435.5) um, limit 1.85%
+mutants      PASS    2 of 2
+clocks       OPEN    clock-pin slew 1,428.6 ps at TT on 371 of 2,161 pins;
+                     port-register skew 446.5 ps at SS against 55.6
+exceptions   PASS    3 of 3
+constrained  PASS    26 of 26
+sdc          PASS    34 of 34
+routing      none    stopped by the out-of-memory killer
+drc          none    stopped by the out-of-memory killer
+lvs          none    stopped by the out-of-memory killer
+===========  ======  =======================================================
+
+The shift configuration ran its power and IR drop alone (``-D
+activity=shift --only power,ir``): 108.08 mW with each tile at its func
+run's 11.7 mW, since sign-off takes the tile's own run of the same name.
+A try that named the tile's shift run as the macro's report left the tile's
+power to its Liberty view instead, and was dropped.
+
+Setup and hold are those of a route whose global route detoured around
+the overflow and whose detailed route was stopped with 7,630 shorts; the
+clock-pin slews of 1.4 ns mark clock nets left broken or shorted. They do
+not measure the floorplan. The IR drop peaks at the north strip's east
+end, where the dispatch and write-bus cells stand densest; the map is in
+``runs/pictures``.
+
+Own checks
+==========
+
+The project's checks ran on both final databases and netlists:
+``make check-cells`` (SLVT 23.92% tile, 10.53% top, 23.01% whole block;
+hold buffers 0.87%, 4.64% and 1.15%), ``flow/check_floorplan.tcl`` (all
+targets met; spine 11.826 um, row channels 11.976 um; its tile
+utilisation "as placed" reads 100% on a final database, since the fillers
+count), ``make scan-map`` (59 checks, groups 26.5, 25.1, 25.0 and 23.4%),
+``make scan-sim`` (tile 4 chains in 765 cycles, top 16 chains in 1,657
+cycles, no bit wrong) and ``make reset-sim-netlist`` (144 samples, none
+unknown). Flat timing of the final netlists (``make flat-timing-final``)
+FLAT_TIMING
 
 What did not run
 ================

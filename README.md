@@ -9,13 +9,16 @@ SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 
 <img src="runs/pictures/iq_tile_route.png" width="300" alt="routed tile, M2 to M6">
 
-The design is **not signed off**. The RTL is frozen (section below). The
-tile is routed to a final database, GDS and hand-off views and has had a
-whole sign-off run, which fails on the loop's timing and on the router's
-markers of a route cut short after two passes. The top's global route is
-free of overflow on the frozen outline, but the top has no detailed route,
-GDS or whole sign-off run yet. The wakeup-select loop, the write-cycle
-snoop and the miss kill miss the clock after three timing attempts.
+The design is **not signed off**. The RTL is frozen (section below). Both
+levels have a final database and GDS and have had a whole sign-off run,
+and both fail. The tile fails on the loop's timing and on the router's
+markers of a route cut short after two passes. The top of the first full
+pass (`runs/top_final.rst`) was routed on a global route that overflowed
+with the tile's final views, its detailed route was stopped after two
+passes, and it had no repair after global route, so it fails timing by
+nanoseconds and fails routing, DRC, LVS, clocks, slew and IR drop. The
+wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
+after three timing attempts.
 
 ## Targets and results
 
@@ -25,6 +28,9 @@ final database is the third-attempt tile of `runs/tile_final.rst` (branch
 state of commit 000b378), the top's tree figures are run F of
 `runs/top_clock.rst` (commit f5c4b70, on the 20 um strip's placement), and
 the top's route is `runs/top_route.rst` (commit f40db0e, 28 um strip).
+The top's first full pass is `runs/top_final.rst` (commit c46b9df with the
+route and final stage changes of its record), the tile's pin access change
+`runs/tile_pin_access.rst` (commit 20f1416).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,10 +44,11 @@ the top's route is `runs/top_route.rst` (commit f40db0e, 28 um strip).
 | Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route | `runs/flat_place_t3.rst` |
 | Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route | `runs/flat_place_t3.rst` |
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route | `runs/flat_place_t3.rst` |
-| Tile detailed route | no marker | 7,445 router markers after two passes (35,379 after one pass before the fix), 6,872 after a third | `runs/tile_final.rst` |
-| Top global route | no overflow | 0 after the tree on the 28 um north strip (44,643 at placement on the 20 um strip) | `runs/top_route.rst` |
-| Top detailed route | no marker | not run to the end | |
-| Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 503.6 ps mean, tile registers 500 to 532 ps | `runs/tile_final.rst`, `runs/top_clock.rst` run F |
+| Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
+| Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap, not yet taken to a final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst` |
+| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges | `runs/top_route.rst`, `runs/top_final.rst` |
+| Top detailed route | no marker | 24,764 router markers after two passes, stopped there | `runs/top_final.rst` |
+| Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F) | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
 | Cells in the top | about 13,000 (estimate) | 16,552 at synthesis, with the grant merge | `runs/flat_place_t3.rst` |
@@ -49,13 +56,13 @@ the top's route is `runs/top_route.rst` (commit f40db0e, 28 um strip).
 | Block outline | 2:1 | 232.24 x 464.48 um, (2t + 40) x (4t + 80) for t = 96.12 um, frozen | `runs/top_route.rst`, specification section 13 |
 | Channels | at most 12 um | spine 11.83 um, row channels 11.98 um | `flow/check_floorplan.tcl` on the placed databases of 6be20ac, `runs/flat_place_t3.rst` |
 | Tile pins on the top's tracks | all | 0 pins off track in either column | `flow/check_floorplan.tcl` on 6be20ac, `runs/flat_place_t3.rst` |
-| SLVT share | under 25% of cells | 23.92% in the final tile | `flow/check_cells.tcl`, `runs/tile_final.rst` |
-| Hold buffers | under 8% of cell area | tile 0.87%; top 7.31% after its balanced tree (5.1% after the tree of the 28 um strip's run) | `runs/tile_final.rst`, `runs/top_clock.rst`, `runs/top_route.rst` |
+| SLVT share | under 25% of cells | tile 23.92%, top 10.53%, whole block 23.01% in the final databases | `make check-cells`, `runs/top_final.rst` |
+| Hold buffers | under 8% of cell area | tile 0.87%, top 4.64%, whole block 1.15% in the final databases | `make check-cells`, `runs/top_final.rst` |
 | Shift group share | at most 30% of flops | 26.5% largest (group 0, 6,235 of 23,521 flops) | `doc/scan_map.rst`, `runs/scan.rst` |
-| Scan chains, every chain shifted | each chain its length | tile 4 of 4 on its final netlist; top 16 of 16 on the placed netlists | `runs/tile_final.rst`, `runs/scan.rst` |
-| No control output unknown after reset | none | 0 unknown of 144 samples, RTL and placed netlists | `runs/scan.rst` |
+| Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `runs/top_final.rst` |
+| No control output unknown after reset | none | 0 unknown of 144 samples, RTL, placed and final netlists | `runs/scan.rst`, `runs/top_final.rst` |
 | Static IR drop, tile | 0.5% | 0.36% in func, 0.16% in shift | `runs/ir.rst` |
-| Static IR drop, top | 1.85% | not measured: no routed top | |
+| Static IR drop, top | 1.85% | 3.35% VDD and 3.45% VSS in func, 2.24% and 2.34% in shift, at the north strip's east end | `runs/top_final.rst` |
 
 ## RTL freeze
 
@@ -86,8 +93,11 @@ left explained in `runs/bench_mutants.rst`), the constraints of every mode
 at both levels, the floorplan and scan targets on the placed databases, the
 shift-group and chain maps, the scan shift simulation and the four-state
 reset simulation, the tile's tree, route, final database, GDS, views and
-whole sign-off run, the tile's IR drop in both modes with its maps, and the
-top's global route free of overflow.
+whole sign-off run, the tile's IR drop in both modes with its maps, the
+top's global route free of overflow with the tile's floorplan views, and
+the top's first full pass to a final database, GDS and whole sign-off run
+with the scan shift, reset, floorplan, SLVT and hold-buffer checks passing
+on both final databases.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -104,15 +114,27 @@ Open, each with its figure in `signoff/pending`:
   left 6,872 after its third pass, most of them end-of-line keep-out
   markers on M2 between neighbouring pins' access stubs, which more passes
   of the same kind do not clear. The next attempt acts on pin access.
-- The top's detailed route, final database, GDS and whole sign-off runs in
-  both configurations, its IR drop and maps, and flat timing of the final
-  netlists. Its clean global route detours heavily, and its timing on the
-  route's parasitics reads -4,092.8 ps before repair (`runs/top_route.rst`).
-- Clock insertion over both levels: about 500 ps against about 200 ps. The
-  tile's own tree takes about 190 ps of it.
-- The top's own scan flops read idle in the shift run at the top, because
-  the tiles' RTL ties scan_out low and the top's segment follows a tile in
-  every chain (`runs/bench_shift.rst`).
+- The tile's pin access change (AO221x1 swapped for AO222x2 before global
+  route) left 4,833 markers after two passes against 7,445; a full route
+  with it, and the M3 markers beside the grid's via stacks, are next
+  (`runs/tile_pin_access.rst`). The committed tile flow includes the swap,
+  so it no longer rebuilds the final tile of `runs/tile_final.rst` exactly.
+- The top's first full pass (`runs/top_final.rst`): its global route
+  overflowed by 2,722 once the tile's final views left the top no margin
+  inside the tiles' pin edges, its detailed route was stopped after two
+  passes (24,764 markers), and no repair ran after global route. Its
+  sign-off misses are listed in `signoff/pending`.
+- The top's whole sign-off run needs most of the machine's 47 GB: a first
+  run was stopped by the kernel's out-of-memory killer (37 GB resident)
+  while other runs shared the machine.
+- Flat timing of the final netlists over both levels (`make
+  flat-timing-final`) took over 13 minutes for its first mode and corner
+  and was stopped to leave memory to the sign-off run; it has not run.
+- Clock insertion over both levels: about 510 ps against about 200 ps. The
+  tile's own tree takes about 217 ps of it.
+- The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
+  netlist in the equivalence checks, since the top's flops now lead the
+  chains; a pass-through scan_out in the tile's RTL would remove the need.
 - `ring_node` stands in the west strip beside row 0 in the 28 um strip's
   placement, not at mid-height as the specification places it.
 
@@ -134,7 +156,10 @@ package `rumur`).
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation |
 | `make ir-maps` | the IR drop maps of both nets, both levels and both modes from the sign-off runs' node voltages |
-| `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; not yet run whole, since the top has no detailed route |
+| `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; not yet run whole as one target (the first full pass ran its parts by hand, `runs/top_final.rst`) |
+
+`runs/signoff.csv` holds the figures of the whole sign-off runs made with
+`signoff run --record`, which writes it; it is not edited by hand.
 
 `build/` is the output folder. Every stage keeps a content stamp beside its
 database and reruns only when its inputs' content changes. The tile's views
