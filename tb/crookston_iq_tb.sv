@@ -3737,6 +3737,10 @@ module crookston_iq_tb;
     // core, then ring, out of reset
     started = 1'b1;
     wait_cycles(6);
+
+    // Release the core only once the ring's reset has acted (ring edge rrst_x + 2). Before that the
+    // ring holds its power-up state, and a toggle from it hands the core a random threshold.
+    while (rcyc < rrst_x + 4) wait_cycles(1);
     core_release_req = 1'b1;
     while (rcyc < 6) wait_cycles(1);
     ring_release_req = 1'b1;
