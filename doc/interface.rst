@@ -403,6 +403,12 @@ logic runs again from edge e + 2, and the cycle that ends at e + 2 is the first
 cycle after the reset. ``ring_rst_n`` acts alike on ``ring_clk``. Each reset
 must be held low for at least four cycles of its running clock.
 
+At power-up the ring's reset must act before the core leaves its own. Until
+the ring domain is reset its registers hold their power-up state, and its
+handshake may hand the core a threshold from that state, which the core
+then keeps until the ring's next transfer. So ``rst_n`` is released only
+after ``ring_rst_n`` has been sampled low at three edges of ``ring_clk``.
+
 The reset of each domain alone has the outcome below.
 
 ===========  ===========================================  ==========================================

@@ -154,7 +154,8 @@ out-of-memory killer stopped the first at 37.3 GB resident, with other
 runs on the machine, and the second at 47.9 GB, alone but for a bench run
 of 1.9 GB; both times in the routing, DRC and LVS part that reads the
 whole GDS with its eight routed tiles. So routing, drc, lvs, levels and
-record have no result, and ``runs/signoff.csv`` has no row of the top.
+record have no result from a whole run, and ``runs/signoff.csv`` has no
+row of the top. Routing and then DRC were run alone afterwards (below).
 Several FAILs below are pending rows of the unrouted top that nothing
 failed under any more; they were removed after the runs started, since
 each run reads ``signoff/pending`` when it starts.
@@ -199,7 +200,8 @@ clocks       OPEN    clock-pin slew 1,428.6 ps at TT on 371 of 2,161 pins;
 exceptions   PASS    3 of 3
 constrained  PASS    26 of 26
 sdc          PASS    34 of 34
-routing      none    stopped by the out-of-memory killer
+routing      OPEN    run alone: 24,771 router markers, 5,269 shorts, no
+                     open net
 drc          none    stopped by the out-of-memory killer
 lvs          none    stopped by the out-of-memory killer
 ===========  ======  =======================================================
@@ -214,8 +216,17 @@ Setup and hold are those of a route whose global route detoured around
 the overflow and whose detailed route was stopped with 7,630 shorts; the
 clock-pin slews of 1.4 ns mark clock nets left broken or shorted. They do
 not measure the floorplan. The IR drop peaks at the north strip's east
-end, where the dispatch and write-bus cells stand densest; the map is in
-``runs/pictures``.
+end, with a second warm band along the spine beside rows 1 and 2, where
+the top's cells stand densest. ``make ir-maps`` drew the maps from the
+node voltages of the IR runs: ``runs/pictures/ir_crookston_iq_VDD.png``
+and ``_VSS.png`` for func, ``ir_crookston_iq_shift_VDD.png`` and
+``_VSS.png`` for shift. The func IR run was repeated alone (``--only
+power,ir``, 112.89 mW, 3.352% and 3.4496%) after the second whole run had
+emptied the folder of the first.
+
+The routing group ran alone as well (``--only routing``, 728 s): none of
+33,542 signal nets open, no net above M7, and 24,771 router markers and
+5,269 shorts, among them 10,505 end-of-line keep-out markers on M2 to M7.
 
 Own checks
 ==========
