@@ -240,7 +240,29 @@ count), ``make scan-map`` (59 checks, groups 26.5, 25.1, 25.0 and 23.4%),
 ``make scan-sim`` (tile 4 chains in 765 cycles, top 16 chains in 1,657
 cycles, no bit wrong) and ``make reset-sim-netlist`` (144 samples, none
 unknown). Flat timing of the final netlists (``make flat-timing-final``)
-FLAT_TIMING
+ran for func at SS only: ``flow/flat_timing.tcl`` with both final
+netlists and both SPEFs, propagated clocks, 4 threads, took 31 minutes
+(its first try, on 2 threads beside the sign-off run, was stopped after 13
+minutes). The other eight modes and corners were not run. Its summary
+follows.
+
+::
+
+    path                           slack ps
+    loop                            -3329.3
+    snoop_write_bus                 -1151.7
+    snoop_broadcast                 -3674.3
+    kill                             -489.7
+    overall                         -3907.7
+    TNS (setup)                  -39238604.0
+
+The loop's worst path leaves ``u_tile_7`` at 686.5 ps and spends 1,293.7 ps
+in the top before ``u_tile_1`` and 2,183.9 ps before ``u_tile_2``, most of
+it in two wires of 120 fF with 2.4 ns of slew on the detoured route
+(``place14538`` to ``place14537`` and ``u_merge_row_0`` to
+``u_merge_north``). The figures measure the route's detours and missing
+repair more than the plan; at placement the same loop read -418.1 ps
+(``runs/flat_place_t3.rst``).
 
 What did not run
 ================

@@ -41,9 +41,9 @@ route and final stage changes of its record), the tile's pin access change
 | Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
 | Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF | `runs/tile_final.rst` |
 | Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile | `runs/tile_final.rst` |
-| Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route | `runs/flat_place_t3.rst` |
-| Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route | `runs/flat_place_t3.rst` |
-| Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route | `runs/flat_place_t3.rst` |
+| Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair) | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
+| Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
+| Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap, not yet taken to a final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst` |
 | Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges | `runs/top_route.rst`, `runs/top_final.rst` |
@@ -124,12 +124,15 @@ Open, each with its figure in `signoff/pending`:
   inside the tiles' pin edges, its detailed route was stopped after two
   passes (24,764 markers), and no repair ran after global route. Its
   sign-off misses are listed in `signoff/pending`.
-- The top's whole sign-off run needs most of the machine's 47 GB: a first
-  run was stopped by the kernel's out-of-memory killer (37 GB resident)
-  while other runs shared the machine.
-- Flat timing of the final netlists over both levels (`make
-  flat-timing-final`) took over 13 minutes for its first mode and corner
-  and was stopped to leave memory to the sign-off run; it has not run.
+- No whole sign-off run of the top completes on this machine: sign-off's
+  own process was stopped by the kernel's out-of-memory killer at 37.3 GB
+  and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
+  reported. This stands in `signoff/pending` as a tool item
+  (`crookston_iq:record`); the groups were run alone with `--only` in its
+  place, and their figures are in `runs/top_final.rst`.
+- Flat timing of the final netlists over both levels ran for func at SS
+  only (31 minutes); the other eight modes and corners of `make
+  flat-timing-final` have not run.
 - Clock insertion over both levels: about 510 ps against about 200 ps. The
   tile's own tree takes about 217 ps of it.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
