@@ -267,9 +267,15 @@ repair more than the plan; at placement the same loop read -418.1 ps
 What did not run
 ================
 
-No route of this run is clean or free of overflow, so the routing, DRC and
-LVS figures describe a cut-short route on an overflowing global route, not
-the floorplan's capacity. The post-route repair did not run. The tile
+No route of this run is clean or free of overflow, so the routing figures
+describe a cut-short route on an overflowing global route, not the
+floorplan's capacity. The post-route repair did not run. No whole
+sign-off run of the top completed; LVS at the top did not run at all, and
+flat timing ran for func at SS only. The stitching changes that take
+effect at the next placement (the top segment ending on a clk flop) were
+tried on a global placement of this run's floorplan (the flop before each
+tile was a clk flop in all sixteen chains, and each first stage fed only
+its own second stage) but not taken further. The tile
 inside is the two-pass route of ``runs/tile_final.rst``, made before the
 pin access change of ``runs/tile_pin_access.rst``. The cause of the
 overflow was read, not tested by a second route.
