@@ -155,7 +155,10 @@ runs on the machine, and the second at 47.9 GB, alone but for a bench run
 of 1.9 GB; both times in the routing, DRC and LVS part that reads the
 whole GDS with its eight routed tiles. So routing, drc, lvs, levels and
 record have no result from a whole run, and ``runs/signoff.csv`` has no
-row of the top. Routing and then DRC were run alone afterwards (below).
+row of the top. Routing and then DRC were run alone afterwards: DRC on 14 cores over
+226 windows took 2,029 s; a first try on 4 cores was stopped as too slow
+for the session, and a second stopped at its start on its predecessor's
+folder.
 Several FAILs below are pending rows of the unrouted top that nothing
 failed under any more; they were removed after the runs started, since
 each run reads ``signoff/pending`` when it starts.
@@ -202,7 +205,10 @@ constrained  PASS    26 of 26
 sdc          PASS    34 of 34
 routing      OPEN    run alone: 24,771 router markers, 5,269 shorts, no
                      open net
-drc          none    stopped by the out-of-memory killer
+drc          OPEN    run alone: 3,453 markers in 20 rules that stock blocks
+                     do not break (M4.S.2 1,118, M5.S.2 508, M4.AUX.3 442,
+                     M4.S.1 326, M6.AUX.3 241); the GDS holds every wire,
+                     via and cell of the database
 lvs          none    stopped by the out-of-memory killer
 ===========  ======  =======================================================
 
