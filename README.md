@@ -16,7 +16,8 @@ markers of a route cut short after two passes. The top of the first full
 pass (`runs/top_final.rst`) was routed on a global route that overflowed
 with the tile's final views, its detailed route was stopped after two
 passes, and it had no repair after global route, so it fails timing by
-nanoseconds and fails routing, DRC, LVS, clocks, slew and IR drop. The
+nanoseconds and fails routing, DRC, clocks, slew and IR drop; its LVS has
+not run, since no whole sign-off run of the top completed (memory). The
 wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
 after three timing attempts.
 
