@@ -45,6 +45,62 @@ foreach inst [$block getInsts] {
 global_connect
 utl::info FLW 43 "$swapped AO221x1 cells replaced by AO222x2"
 
+# ----------------------------------------------------------------------------
+# Edge ring kept for the top
+# ----------------------------------------------------------------------------
+# The ring between core and die (0.54 um) belongs to the top, apart from a
+# lane along each pin's own track. With the tile's wires in it, the final
+# abstract obstructed the tile up to its pins, and the top's global route
+# overflowed by 2,722 at the spine; with the ring free, by 253 on the same
+# placement (runs/top_ring.rst). Each lane is the pin's width and one
+# spacing on either side, from the die edge to the core.
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set sides [dict create \
+  west  [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]] \
+  east  [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] \
+  south [list [$core xMin] [$die yMin] [$core xMax] [$core yMin]] \
+  north [list [$core xMin] [$core yMax] [$core xMax] [$die yMax]]]
+set ring_obstructions 0
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set spacing [$layer getSpacing]
+  dict for {side box} $sides {
+    lassign $box x1 y1 x2 y2
+    # Lanes cross east and west sides in y, north and south sides in x
+    set across [expr {$side in {east west} ? "y" : "x"}]
+    set lanes {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          if {[[$pin_box getTechLayer] getName] ne $layer_name} continue
+          if {[$pin_box xMax] <= $x1 || [$pin_box xMin] >= $x2 || [$pin_box yMax] <= $y1 || [$pin_box yMin] >= $y2} continue
+          if {$across eq "y"} {
+            lappend lanes [list [expr {[$pin_box yMin] - $spacing}] [expr {[$pin_box yMax] + $spacing}]]
+          } else {
+            lappend lanes [list [expr {[$pin_box xMin] - $spacing}] [expr {[$pin_box xMax] + $spacing}]]
+          }
+        }
+      }
+    }
+    set start [expr {$across eq "y" ? $y1 : $x1}]
+    set end   [expr {$across eq "y" ? $y2 : $x2}]
+    foreach lane [concat [lsort -integer -index 0 $lanes] [list [list $end $end]]] {
+      lassign $lane low high
+      if {$low > $start} {
+        if {$across eq "y"} {
+          odb::dbObstruction_create $block $layer $x1 $start $x2 $low
+        } else {
+          odb::dbObstruction_create $block $layer $start $y1 $low $y2
+        }
+        incr ring_obstructions
+      }
+      set start [expr {max($start, $high)}]
+    }
+  }
+}
+utl::info FLW 44 "$ring_obstructions obstructions keep the edge ring free but for the pins' lanes"
+
 # Setup after the tree and the swap, with placement parasitics, for comparison below
 estimate_parasitics -placement
 set placed_slack [worst_slack max ss]
