@@ -88,7 +88,11 @@ The bench still fails on a threshold that resets wrongly. The RTL copy from
 the run ``+test=random +seed=1`` fails with "load 31 issued without
 speculation (cycle 85, ring cycle 9, 95.632 ns)". The ``reset``,
 ``workload``, ``loadmix`` and ``loads`` runs pass on it, since their miss
-counter stays below 3 until the ring's first transfer.
+counter stays below 3 until the ring's first transfer. The case now runs in
+``make bench-bad``, and so in CI, which builds the bench in Verilator with
+the copy in place of ``rtl/ring_node.sv`` and gives the same line. The
+target passes only when the run fails on that check, after the same run has
+passed on the unmodified RTL.
 
 ``signoff run signoff/crookston_iq.toml --only
 lock,design,bench,coverage,mutants -j 2`` on this branch passed lock, design,

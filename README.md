@@ -151,8 +151,9 @@ package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the bench on a bad ring node |
 | `make bench` | the bench on the RTL through `signoff` |
+| `make bench-bad` | the bench's run `+test=random +seed=1` in Verilator, which must pass on the RTL and fail on a ring node whose threshold resets to 3 (`tests/cases/threshold_reset_low.py`) |
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's tree, routing, final database and GDS, and its views from the final database |
