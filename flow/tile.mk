@@ -71,7 +71,7 @@ TILE_SETUP    := $(TILE_FLOW)/setup.tcl $(TILE_SDC)
 # $(call tile_run,SCRIPT,LOG) runs one stage script and shows the log's end on failure.
 tile_run = $(TILE_OPENROAD) $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: tile-floorplan tile-gpl tile-place tile-timing tile-views tile-views-cts tile-views-floorplan
+.PHONY: tile-floorplan tile-gpl tile-place tile-timing tile-views tile-views-cts tile-views-floorplan tile-abstract-bad
 
 tile-floorplan: tile-synth
 	@mkdir -p $(TILE_BUILD)/logs
@@ -174,7 +174,7 @@ tile-final: tile-route
 # placed tile's clock misses hold on the routed one's.
 tile-views: tile-final
 	$(call stamp_run,$(TILE_BUILD)/views.sha256,$(TILE_BUILD)/views/iq_tile.lef $(TILE_BUILD)/views/iq_tile_ss.lib $(TILE_BUILD)/views/iq_tile_ff.lib,\
-	  $(TILE_BUILD)/6_final.sha256 $(TILE_SETUP) $(TILE_FLOW)/views.tcl,\
+	  $(TILE_BUILD)/6_final.sha256 $(TILE_SETUP) $(TILE_FLOW)/views.tcl scripts/tile_abstract.py,\
 	  $(TILE_TOOLS),\
 	  for corner in SS TT FF; do \
 	    TILE_CORNER=$$corner TILE_VIEWS_FROM=$(TILE_BUILD)/6_final.odb TILE_VIEWS_DIR=$(TILE_BUILD)/views \
@@ -186,7 +186,7 @@ tile-views: tile-final
 # the routed tile's can exceed by some tens of ps.
 tile-views-cts: tile-cts
 	$(call stamp_run,$(TILE_BUILD)/views_cts.sha256,$(TILE_BUILD)/views_cts/iq_tile.lef $(TILE_BUILD)/views_cts/iq_tile_ss.lib $(TILE_BUILD)/views_cts/iq_tile_ff.lib,\
-	  $(TILE_BUILD)/4_cts.sha256 $(TILE_SETUP) $(TILE_FLOW)/views.tcl,\
+	  $(TILE_BUILD)/4_cts.sha256 $(TILE_SETUP) $(TILE_FLOW)/views.tcl scripts/tile_abstract.py,\
 	  $(TILE_TOOLS),\
 	  for corner in SS FF; do \
 	    TILE_CORNER=$$corner TILE_VIEWS_FROM=$(TILE_BUILD)/4_cts.odb TILE_VIEWS_DIR=$(TILE_BUILD)/views_cts \
@@ -198,10 +198,23 @@ tile-views-cts: tile-cts
 # synthesis does not wait for the tile's placement.
 tile-views-floorplan: tile-floorplan
 	$(call stamp_run,$(TILE_BUILD)/views_floorplan.sha256,$(TILE_BUILD)/views_floorplan/iq_tile.lef $(TILE_BUILD)/views_floorplan/iq_tile_ss.lib,\
-	  $(TILE_BUILD)/2_floorplan.sha256 $(TILE_SETUP) $(TILE_FLOW)/views.tcl,\
+	  $(TILE_BUILD)/2_floorplan.sha256 $(TILE_SETUP) $(TILE_FLOW)/views.tcl scripts/tile_abstract.py,\
 	  $(TILE_THREADS) $(TILE_TOOLS),\
 	  TILE_CORNER=SS TILE_VIEWS_FROM=$(TILE_BUILD)/2_floorplan.odb TILE_VIEWS_DIR=$(TILE_BUILD)/views_floorplan \
 	    $(call tile_run,$(TILE_FLOW)/views.tcl,views_floorplan))
+
+# The abstract's script must pass a tile whose ring holds wires only in its
+# pins' lanes, and refuse one with a wire outside them.
+tile-abstract-bad:
+	@mkdir -p $(TILE_BUILD)/abstract_check
+	python3 scripts/tile_abstract.py --lef tests/cases/tile_abstract_lanes.lef --out $(TILE_BUILD)/abstract_check/lanes.lef
+	@if python3 scripts/tile_abstract.py --lef tests/cases/tile_abstract_stray.lef --out $(TILE_BUILD)/abstract_check/stray.lef \
+	    > $(TILE_BUILD)/abstract_check/stray.log 2>&1; then \
+	  echo "tile_abstract passed a wire outside the pins' lanes"; exit 1; \
+	fi
+	@grep -q "^tile_abstract: M2 shape (0.3, 2.0) - (0.54, 2.018) in the ring outside every pin's lane" $(TILE_BUILD)/abstract_check/stray.log || \
+	  { cat $(TILE_BUILD)/abstract_check/stray.log; echo "tile_abstract failed the stray wire for another reason"; exit 1; }
+	@echo "tile_abstract refused the wire outside the pins' lanes, as it must"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the globally placed tile (CI)

@@ -33,7 +33,7 @@ signoff_step() {
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants at both levels, reset,
-# the bench on a bad ring node
+# the bench on a bad ring node, the tile abstract on a stray ring wire
 # ----------------------------------------------------------------------------
 function_checks() {
   signoff_step top_function signoff/crookston_iq.toml --only lock,design,bench,coverage,mutants -j 6
@@ -41,6 +41,7 @@ function_checks() {
   step reset_sim make reset-sim
   step reset_sim_bad make reset-sim-bad
   step bench_bad make bench-bad
+  step tile_abstract_bad make tile-abstract-bad
 }
 
 # ----------------------------------------------------------------------------

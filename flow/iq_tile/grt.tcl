@@ -52,8 +52,11 @@ utl::info FLW 43 "$swapped AO221x1 cells replaced by AO222x2"
 # lane along each pin's own track. With the tile's wires in it, the final
 # abstract obstructed the tile up to its pins, and the top's global route
 # overflowed by 2,722 at the spine; with the ring free, by 253 on the same
-# placement (runs/top_ring.rst). Each lane is the pin's width and one
-# spacing on either side, from the die edge to the core.
+# placement (runs/top_ring.rst). Each lane runs from the die edge to the
+# core and ends on the neighbouring tracks' centres, so that it holds the
+# pin's own track only. Lanes that left one spacing beside the pin were
+# read as closed by the global router, which overflowed by 675 along the
+# south edge, where the ring fills the first row of gcells.
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 set sides [dict create \
@@ -64,7 +67,7 @@ set sides [dict create \
 set ring_obstructions 0
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set spacing [$layer getSpacing]
+  set margin [expr {[$layer getPitch] - [$layer getWidth] / 2}]
   dict for {side box} $sides {
     lassign $box x1 y1 x2 y2
     # Lanes cross east and west sides in y, north and south sides in x
@@ -76,9 +79,9 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
           if {[[$pin_box getTechLayer] getName] ne $layer_name} continue
           if {[$pin_box xMax] <= $x1 || [$pin_box xMin] >= $x2 || [$pin_box yMax] <= $y1 || [$pin_box yMin] >= $y2} continue
           if {$across eq "y"} {
-            lappend lanes [list [expr {[$pin_box yMin] - $spacing}] [expr {[$pin_box yMax] + $spacing}]]
+            lappend lanes [list [expr {[$pin_box yMin] - $margin}] [expr {[$pin_box yMax] + $margin}]]
           } else {
-            lappend lanes [list [expr {[$pin_box xMin] - $spacing}] [expr {[$pin_box xMax] + $spacing}]]
+            lappend lanes [list [expr {[$pin_box xMin] - $margin}] [expr {[$pin_box xMax] + $margin}]]
           }
         }
       }

@@ -28,6 +28,16 @@ if {$stage eq "6_final"} {
 set corner [string tolower $tile_corner]
 write_timing_model -library_name iq_tile_$corner -cell_name iq_tile $views/iq_tile_$corner.lib
 
+# The abstract obstructs the core and, in the edge ring, only the tile's own
+# wires in its pins' lanes (scripts/tile_abstract.py). The ring's
+# obstructions, which kept the router out, are left out of it. A database
+# from before global route has none, and no wires in the ring: its abstract
+# obstructs each lane from pin to core, as the routed tile will.
 if {$tile_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/iq_tile.lef
+  set block [ord::get_db_block]
+  set lanes [expr {[llength [$block getObstructions]] == 0 ? "--projected" : ""}]
+  foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+  write_abstract_lef -bloat_factor 0 $views/iq_tile_exact.lef
+  exec python3 scripts/tile_abstract.py --lef $views/iq_tile_exact.lef --out $views/iq_tile.lef {*}$lanes >@ stdout 2>@ stderr
+  file delete $views/iq_tile_exact.lef
 }

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+# ============================================================================
+# tile_abstract.py : tile abstract with its edge ring left to the top
+# ============================================================================
+
+# The tile's router keeps out of the ring between core and die but for a
+# lane along each pin's track (flow/iq_tile/grt.tcl). The abstract obstructs
+# the core on every layer and, in the ring, only the tile's own shapes,
+# which must lie in a pin's lane: a shape elsewhere in the ring stops the
+# script. With --projected the lanes themselves are obstructed from each
+# pin to the core, as the routed tile will have them, for a top that is
+# placed before the tile is routed.
+
+import argparse
+import re
+import sys
+
+ROUTING = ["M1", "M2", "M3", "M4", "M5", "M6"]
+MARGIN  = {"M1": 0.027, "M2": 0.027, "M3": 0.027, "M4": 0.036, "M5": 0.036, "M6": 0.048}
+EDGE    = 1e-4
+RECT    = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+LAYER   = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+def read_macro(path):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO (\S+)", text, re.M)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    start = text.find("\n  OBS\n")
+    if not macro or not size or start < 0:
+        sys.exit(f"tile_abstract: {path} has no MACRO, SIZE or OBS section")
+    end = text.find("\n  END\n", start + 1)
+    if end < 0:
+        sys.exit(f"tile_abstract: {path} has no end to its OBS section")
+    return text, macro.group(1), float(size.group(1)), float(size.group(2)), start, end
+
+
+def shapes(lines):
+    layer = None
+    found = []
+    for line in lines:
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = RECT.match(line)
+        if match:
+            found.append((layer, *map(float, match.groups())))
+        elif line.strip() and not line.strip().startswith(("PIN", "END", "DIRECTION", "USE", "PORT", "SHAPE", "OBS")):
+            sys.exit(f"tile_abstract: unread line '{line.strip()}'")
+    return found
+
+
+def pins(text, start):
+    found = []
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text[:start], re.S | re.M):
+        for layer, *box in shapes(body.split("\n")):
+            found.append((name, layer, *box))
+    if not found:
+        sys.exit("tile_abstract: no pin shapes")
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+# A pin's lane runs from the die edge to the core on the pin's layer and
+# ends on the neighbouring tracks' centres (pitch less half a width beyond
+# the pin), as flow/iq_tile/grt.tcl leaves it. Pins that touch no die edge,
+# the supply straps, have none.
+def lanes(pin_shapes, width, height, ring):
+    found = {}
+    for name, layer, x1, y1, x2, y2 in pin_shapes:
+        if layer not in MARGIN:
+            continue
+        margin = MARGIN[layer]
+        if x2 >= width - EDGE:
+            lane = (width - ring, y1 - margin, width, y2 + margin)
+            blocked = (width - ring, y1, x1, y2)
+        elif x1 <= EDGE:
+            lane = (0.0, y1 - margin, ring, y2 + margin)
+            blocked = (x2, y1, ring, y2)
+        elif y1 <= EDGE:
+            lane = (x1 - margin, 0.0, x2 + margin, ring)
+            blocked = (x1, y2, x2, ring)
+        elif y2 >= height - EDGE:
+            lane = (x1 - margin, height - ring, x2 + margin, height)
+            blocked = (x1, height - ring, x2, y1)
+        else:
+            continue
+        found.setdefault(layer, []).append((name, lane, blocked))
+    return found
+
+
+def inside(box, outer, slack=1e-6):
+    return box[0] >= outer[0] - slack and box[1] >= outer[1] - slack and \
+        box[2] <= outer[2] + slack and box[3] <= outer[3] + slack
+
+
+# The parts of a shape in the ring's four sides, the corners counted with
+# the west and east sides
+def ring_parts(box, width, height, ring):
+    sides = [(0.0, 0.0, ring, height), (width - ring, 0.0, width, height),
+             (ring, 0.0, width - ring, ring), (ring, height - ring, width - ring, height)]
+    parts = []
+    for side in sides:
+        part = (max(box[0], side[0]), max(box[1], side[1]), min(box[2], side[2]), min(box[3], side[3]))
+        if part[2] - part[0] > EDGE and part[3] - part[1] > EDGE:
+            parts.append(part)
+    return parts
+
+
+# ----------------------------------------------------------------------------
+# Writing
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True, help="abstract with exact shapes (write_abstract_lef -bloat_factor 0)")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--ring", type=float, default=0.54, help="width of the ring between core and die, um")
+    parser.add_argument("--projected", action="store_true", help="obstruct the lanes instead of reading the shapes")
+    arguments = parser.parse_args()
+
+    text, name, width, height, start, end = read_macro(arguments.lef)
+    ring = arguments.ring
+    core = (ring, ring, width - ring, height - ring)
+    pin_lanes = lanes(pins(text, start), width, height, ring)
+
+    kept = []
+    strays = []
+    if arguments.projected:
+        for layer, entries in pin_lanes.items():
+            for _, _, blocked in entries:
+                if blocked[2] > blocked[0] and blocked[3] > blocked[1]:
+                    kept.append((layer, *blocked))
+    else:
+        for layer, *box in shapes(text[start:end].split("\n")):
+            if layer not in ROUTING:
+                continue
+            for part in ring_parts(box, width, height, ring):
+                if any(inside(part, lane) for _, lane, _ in pin_lanes.get(layer, [])):
+                    kept.append((layer, *part))
+                else:
+                    strays.append((layer, *part))
+    if strays:
+        for layer, x1, y1, x2, y2 in strays[:10]:
+            print(f"tile_abstract: {layer} shape ({x1}, {y1}) - ({x2}, {y2}) in the ring outside every pin's lane")
+        sys.exit(f"tile_abstract: shapes in the ring outside the pins' lanes: {len(strays)}")
+
+    lines = ["  OBS"]
+    for layer in ROUTING:
+        lines += [f"    LAYER {layer} ;", f"     RECT  {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} ;"]
+        for _, x1, y1, x2, y2 in sorted(shape for shape in kept if shape[0] == layer):
+            lines.append(f"     RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;")
+    with open(arguments.out, "w") as handle:
+        handle.write(text[:start] + "\n" + "\n".join(lines) + text[end:])
+    print(f"tile_abstract: {arguments.out}: core obstructed on {len(ROUTING)} layers, "
+          f"{len(kept)} {'lanes' if arguments.projected else 'shapes'} in the ring, "
+          f"{sum(len(entries) for entries in pin_lanes.values())} pins")
+
+
+if __name__ == "__main__":
+    main()
