@@ -4,18 +4,21 @@
 # ============================================================================
 
 # The tile's router keeps out of the ring between core and die but for a
-# lane along each pin's track (flow/iq_tile/grt.tcl). The abstract obstructs
-# the core on every layer and, in the ring, only the tile's own shapes,
-# which must lie in a pin's lane: a shape elsewhere in the ring stops the
-# script. With --projected the lanes themselves are obstructed from each
-# pin to the core, as the routed tile will have them, for a top that is
-# placed before the tile is routed.
+# lane along each pin's track, and for M3 and M5 on the north and south
+# sides, the layers of those sides' pins (flow/iq_tile/grt.tcl). The
+# abstract obstructs the core on every layer and, in the ring, only the
+# tile's own shapes, which must lie where the router was let in: a shape
+# elsewhere in the ring stops the script. With --projected the lanes, and
+# the north and south sides on M3 and M5, are obstructed whole, as the
+# routed tile may use them, for a top that is placed before the tile is
+# routed.
 
 import argparse
 import re
 import sys
 
 ROUTING = ["M1", "M2", "M3", "M4", "M5", "M6"]
+TILE    = {"west": set(), "east": set(), "south": {"M3", "M5"}, "north": {"M3", "M5"}}
 MARGIN  = {"M1": 0.027, "M2": 0.027, "M3": 0.027, "M4": 0.036, "M5": 0.036, "M6": 0.048}
 EDGE    = 1e-4
 RECT    = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
@@ -101,16 +104,19 @@ def inside(box, outer, slack=1e-6):
         box[2] <= outer[2] + slack and box[3] <= outer[3] + slack
 
 
-# The parts of a shape in the ring's four sides, the corners counted with
-# the west and east sides
+# The ring's four sides, the corners counted with the west and east sides
+def sides(width, height, ring):
+    return {"west": (0.0, 0.0, ring, height), "east": (width - ring, 0.0, width, height),
+            "south": (ring, 0.0, width - ring, ring), "north": (ring, height - ring, width - ring, height)}
+
+
+# The parts of a shape in each side of the ring
 def ring_parts(box, width, height, ring):
-    sides = [(0.0, 0.0, ring, height), (width - ring, 0.0, width, height),
-             (ring, 0.0, width - ring, ring), (ring, height - ring, width - ring, height)]
     parts = []
-    for side in sides:
+    for name, side in sides(width, height, ring).items():
         part = (max(box[0], side[0]), max(box[1], side[1]), min(box[2], side[2]), min(box[3], side[3]))
         if part[2] - part[0] > EDGE and part[3] - part[1] > EDGE:
-            parts.append(part)
+            parts.append((name, part))
     return parts
 
 
@@ -125,7 +131,7 @@ def main():
     parser.add_argument("--projected", action="store_true", help="obstruct the lanes instead of reading the shapes")
     arguments = parser.parse_args()
 
-    text, name, width, height, start, end = read_macro(arguments.lef)
+    text, _, width, height, start, end = read_macro(arguments.lef)
     ring = arguments.ring
     core = (ring, ring, width - ring, height - ring)
     pin_lanes = lanes(pins(text, start), width, height, ring)
@@ -133,16 +139,20 @@ def main():
     kept = []
     strays = []
     if arguments.projected:
+        for side_name, side in sides(width, height, ring).items():
+            for layer in sorted(TILE[side_name]):
+                kept.append((layer, *side))
         for layer, entries in pin_lanes.items():
             for _, _, blocked in entries:
-                if blocked[2] > blocked[0] and blocked[3] > blocked[1]:
+                parts = ring_parts(blocked, width, height, ring)
+                if parts and layer not in TILE[parts[0][0]]:
                     kept.append((layer, *blocked))
     else:
         for layer, *box in shapes(text[start:end].split("\n")):
             if layer not in ROUTING:
                 continue
-            for part in ring_parts(box, width, height, ring):
-                if any(inside(part, lane) for _, lane, _ in pin_lanes.get(layer, [])):
+            for side_name, part in ring_parts(box, width, height, ring):
+                if layer in TILE[side_name] or any(inside(part, lane) for _, lane, _ in pin_lanes.get(layer, [])):
                     kept.append((layer, *part))
                 else:
                     strays.append((layer, *part))
@@ -159,7 +169,7 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write(text[:start] + "\n" + "\n".join(lines) + text[end:])
     print(f"tile_abstract: {arguments.out}: core obstructed on {len(ROUTING)} layers, "
-          f"{len(kept)} {'lanes' if arguments.projected else 'shapes'} in the ring, "
+          f"{len(kept)} obstructions in the ring, "
           f"{sum(len(entries) for entries in pin_lanes.values())} pins")
 
 

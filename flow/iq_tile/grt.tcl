@@ -52,11 +52,15 @@ utl::info FLW 43 "$swapped AO221x1 cells replaced by AO222x2"
 # lane along each pin's own track. With the tile's wires in it, the final
 # abstract obstructed the tile up to its pins, and the top's global route
 # overflowed by 2,722 at the spine; with the ring free, by 253 on the same
-# placement (runs/top_ring.rst). Each lane runs from the die edge to the
-# core and ends on the neighbouring tracks' centres, so that it holds the
-# pin's own track only. Lanes that left one spacing beside the pin were
-# read as closed by the global router, which overflowed by 675 along the
-# south edge, where the ring fills the first row of gcells.
+# placement (runs/top_ring.rst). The east and west sides are kept on every
+# layer, for the top's vertical wires in the spine and the strips. The
+# north and south sides are kept on the horizontal layers, for the row
+# channels, and leave M3 and M5, the layers of their pins, to the tile:
+# with lanes there the global router's reserve on M3 and M5 left fewer
+# tracks than pins where the ring fills the first row of gcells, and it
+# overflowed by 675 along the south edge. Each lane runs from the die edge
+# to the core and ends on the neighbouring tracks' centres, so that it
+# holds the pin's own track only.
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 set sides [dict create \
@@ -64,11 +68,14 @@ set sides [dict create \
   east  [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] \
   south [list [$core xMin] [$die yMin] [$core xMax] [$core yMin]] \
   north [list [$core xMin] [$core yMax] [$core xMax] [$die yMax]]]
+set kept_layers [dict create west {M1 M2 M3 M4 M5 M6} east {M1 M2 M3 M4 M5 M6} \
+  south {M1 M2 M4 M6} north {M1 M2 M4 M6}]
 set ring_obstructions 0
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set margin [expr {[$layer getPitch] - [$layer getWidth] / 2}]
   dict for {side box} $sides {
+    if {$layer_name ni [dict get $kept_layers $side]} continue
     lassign $box x1 y1 x2 y2
     # Lanes cross east and west sides in y, north and south sides in x
     set across [expr {$side in {east west} ? "y" : "x"}]
@@ -102,7 +109,7 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
     }
   }
 }
-utl::info FLW 44 "$ring_obstructions obstructions keep the edge ring free but for the pins' lanes"
+utl::info FLW 44 "$ring_obstructions obstructions keep the edge ring for the top"
 
 # Setup after the tree and the swap, with placement parasitics, for comparison below
 estimate_parasitics -placement
