@@ -212,7 +212,7 @@ tile-abstract-bad:
 	    > $(TILE_BUILD)/abstract_check/stray.log 2>&1; then \
 	  echo "tile_abstract passed a wire outside the pins' lanes"; exit 1; \
 	fi
-	@grep -q "^tile_abstract: M2 shape (0.3, 2.0) - (0.54, 2.018) in the ring outside every pin's lane" $(TILE_BUILD)/abstract_check/stray.log || \
+	@grep -q "^tile_abstract: M2 shape (0.3, 2.0) - (0.52, 2.018) in the ring outside every pin's lane" $(TILE_BUILD)/abstract_check/stray.log || \
 	  { cat $(TILE_BUILD)/abstract_check/stray.log; echo "tile_abstract failed the stray wire for another reason"; exit 1; }
 	@echo "tile_abstract refused the wire outside the pins' lanes, as it must"
 

@@ -51,6 +51,13 @@ tile, pin access swap      route, two passes    -324.2      -651.1      +5.4    
 top, final views, tree     clock tree           -1,052.1    -1,942.4    +25.5       n/r        n/r     n/r        ``top_final.rst``
 top, final views, route    global route         -4,737.5    -7,812.4    -518.9      2,722      n/r     n/r        ``top_final.rst``
 top, first full pass       route, two passes    -4,740.0    -7,928.0    -401.6      2,722      24,764  n/r        ``top_final.rst``
+top, trial abstract A      global route         n/r         n/r         n/r         253        n/r     n/r        ``top_ring.rst``
+top, trial abstract B      global route         n/r         n/r         n/r         253        n/r     n/r        ``top_ring.rst``
+tile, ring, one spacing    global route         n/r         n/r         n/r         675        n/r     n/r        ``top_ring.rst``
+tile, ring kept            global route         -332.6      -650.6      +5.6        0          n/r     5,687      ``top_ring.rst``
+tile, ring kept            route, 12 snapshots  -375.1      -714.3      +3.3        0          58      5,687      ``top_ring.rst``
+top, second route          global route         -4,068.4    -6,811.2    -788.6      261        n/r     n/r        ``top_ring.rst``
+top, second route          route, eight passes  n/r         n/r         n/r         261        7,438   n/r        ``top_ring.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``

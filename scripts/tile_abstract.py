@@ -21,6 +21,7 @@ ROUTING = ["M1", "M2", "M3", "M4", "M5", "M6"]
 TILE    = {"west": set(), "east": set(), "south": {"M3", "M5"}, "north": {"M3", "M5"}}
 MARGIN  = {"M1": 0.027, "M2": 0.027, "M3": 0.027, "M4": 0.036, "M5": 0.036, "M6": 0.048}
 EDGE    = 1e-4
+OVERHANG = 0.02
 RECT    = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER   = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 
@@ -104,10 +105,14 @@ def inside(box, outer, slack=1e-6):
         box[2] <= outer[2] + slack and box[3] <= outer[3] + slack
 
 
-# The ring's four sides, the corners counted with the west and east sides
+# The ring's four sides, the corners counted with the west and east sides.
+# The supply grid's rails and vias on the core's edge reach up to 12 nm
+# into the ring, so the sides start 20 nm outside the core, and the core's
+# obstruction is that much larger.
 def sides(width, height, ring):
-    return {"west": (0.0, 0.0, ring, height), "east": (width - ring, 0.0, width, height),
-            "south": (ring, 0.0, width - ring, ring), "north": (ring, height - ring, width - ring, height)}
+    inner = ring - OVERHANG
+    return {"west": (0.0, 0.0, inner, height), "east": (width - inner, 0.0, width, height),
+            "south": (inner, 0.0, width - inner, inner), "north": (inner, height - inner, width - inner, height)}
 
 
 # The parts of a shape in each side of the ring
@@ -133,7 +138,7 @@ def main():
 
     text, _, width, height, start, end = read_macro(arguments.lef)
     ring = arguments.ring
-    core = (ring, ring, width - ring, height - ring)
+    core = (ring - OVERHANG, ring - OVERHANG, width - ring + OVERHANG, height - ring + OVERHANG)
     pin_lanes = lanes(pins(text, start), width, height, ring)
 
     kept = []

@@ -18,6 +18,10 @@ with the tile's final views, its detailed route was stopped after two
 passes, and it had no repair after global route, so it fails timing by
 nanoseconds and fails routing, DRC, clocks, slew and IR drop; its LVS has
 not run, since no whole sign-off run of the top completed (memory). The
+tile's router now keeps the ring between its core and die for the top but
+for its pins' lanes, which cut the top's global route overflow from 2,722
+to 261 and let a whole tile route reach 58 markers; the top's second route
+on it had not finished when this was written (`runs/top_ring.rst`). The
 wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
 after three timing attempts.
 
@@ -47,8 +51,8 @@ route and final stage changes of its record), the tile's pin access change
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap, not yet taken to a final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst` |
-| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges | `runs/top_route.rst`, `runs/top_final.rst` |
-| Top detailed route | no marker | 24,764 router markers after two passes, stopped there | `runs/top_final.rst` |
+| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst` |
+| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 7,438 after eight passes of the second route, not finished | `runs/top_final.rst`, `runs/top_ring.rst` |
 | Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F) | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
@@ -151,9 +155,10 @@ package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the bench on a bad ring node |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the bench on a bad ring node; the tile abstract's script on a stray ring wire |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-bad` | the bench's run `+test=random +seed=1` in Verilator, which must pass on the RTL and fail on a ring node whose threshold resets to 3 (`tests/cases/threshold_reset_low.py`) |
+| `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes and refuse one with a stray M2 wire |
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's tree, routing, final database and GDS, and its views from the final database |
