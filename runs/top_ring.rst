@@ -179,7 +179,8 @@ pins' lanes or on M3 and M5 of the north and south sides
 
 The top's detailed route counted these markers after each pass (8
 threads, 8.5 to 11.4 GB), against 44,559 and 24,764 after the first full
-pass's two.
+pass's two. It was stopped after its ninth pass, to give the machine to
+the tile's sign-off run and flat timing; no final database was made of it.
 
 =====  ==========  ================
 Pass   markers     snapshot written
@@ -192,13 +193,67 @@ Pass   markers     snapshot written
 5      8,988       07:53
 6      8,203       08:11
 7      7,438       08:27
+8      6,408       08:50
 =====  ==========  ================
 
 In the first full pass two thirds of the markers stood in the north strip
 (16,803 of the routing group's 24,771, by the markers' places in its
 report), where the top's cells take 43% of the rows' area on average (more at
-its middle in the layout picture); the global route had no overflow there. The
-cause of the north strip's markers has not been read further.
+its middle in the layout picture); the global route had no overflow there.
+A scratch odb session matched each of the 16,568 markers above y = 436.5
+um to the cell whose outline, widened by 50 nm, holds it. Multi-input
+cells lead, much as in the tile before its swap (``runs/tile_pin_access.rst``):
+
+=============  ==========  ============  ================
+Cell           placed      markers       markers a cell
+=============  ==========  ============  ================
+AO221x1        131         1,130         8.6
+MAJx2          96          379           3.9
+OR3x1          258         880           3.4
+AO21x1         351         992           2.8
+OA211x2        277         771           2.8
+AND3x1         257         685           2.7
+SDFHx1         883         1,405         1.6
+BUFx2          2,963       674           0.2
+=============  ==========  ============  ================
+
+1,177 markers fell beside no cell. The top's flow has neither the tile's
+AO221x1 swap nor its free site beside each cell before global route.
+
+Tile sign-off
+=============
+
+A whole sign-off run of the ring-kept tile (``signoff run
+signoff/iq_tile.toml``, 6 jobs, 64 minutes beside the flat timing runs)
+ended SIGNOFF FAIL. It failed DRC only on the stale pending row, since
+the deck found no marker in the judged rules on its 36 windows (195 in
+11 rules on the two-pass route), and its record on the bench's workload
+start, 123.4 ns against the recorded 116.8 ns of the run before the
+bench's reset order changed. Routing, LVS, slack, clocks and slew stay
+open. The table compares it with the whole run of ``runs/tile_final.rst``.
+
+=============================  ==================  ==================
+Group                          two-pass route      ring kept
+=============================  ==================  ==================
+routing, sign-off's markers    7,312 in 29 rules   58 in 3 rules
+shorts in the GDS (LVS)        397                 1
+DRC, judged rules              195                 0
+setup at SS, func (ps)         -361.9              -369.3
+outputs at SS (ps)             -315.1              -342.0
+hold at FF (ps)                -2.1                -1.5
+clock-pin slew at TT (ps)      85.2 on 18 pins     65.4 on 13 pins
+slew over 320 ps at SS         20 pins             48 pins
+=============================  ==================  ==================
+
+The routing markers that remain are 34 M3 shorts and 18 M3 spacing
+markers, all on the core's edge rows at y = 0.54 and 95.58 um, and 6 M4
+spacing markers in the east edge's pin lanes. The M3 ones lie where a
+north or south pin's wire crosses the M3 pad of the supply grid's via
+stack from the edge row's rail to an M5 strap: the pins at x = 6.228,
+11.664, 17.028 and 22.464 um stand on the straps' pitch of 5.4 um. The
+pin placement keeps M5 pins off the straps, but not M3 pins off the via
+stacks below them. The one LVS short joins VSS to three such pins
+(``pay_in[197]``, ``[227]`` and ``[263]``).
 
 Gate simulation
 ===============
@@ -223,5 +278,6 @@ core from 0.54 um, not from the 0.52 um that the script now gives, so the
 top's wires may come nearer than a spacing to the tile's rails at the
 core's edge. The tile's route was stopped with 58 markers, and its own
 post-route checks did not run. No repair ran after the top's global
-route, and the top's detailed route had not finished when this record was
-written.
+route, and the top's detailed route was stopped after nine passes, so the
+second top has no final database, GDS or sign-off run. The tile's M4
+spacing markers in the east lanes were not read further.

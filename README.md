@@ -44,15 +44,15 @@ route and final stage changes of its record), the tile's pin access change
 | Entering to issue, sources ready | at most 6 cycles | 4 | bench `chain` |
 | Two loads and two ALU ops a cycle | 4 a cycle | 4 | bench `loadmix` |
 | Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
-| Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF | `runs/tile_final.rst` |
-| Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile | `runs/tile_final.rst` |
+| Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile | `runs/tile_final.rst`, `runs/top_ring.rst` |
+| Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile | `runs/tile_final.rst`, `runs/top_ring.rst` |
 | Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair) | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
-| Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap, not yet taken to a final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst` |
+| Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst` |
 | Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst` |
-| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 7,438 after eight passes of the second route, not finished | `runs/top_final.rst`, `runs/top_ring.rst` |
+| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there | `runs/top_final.rst`, `runs/top_ring.rst` |
 | Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F) | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
@@ -114,21 +114,27 @@ Open, each with its figure in `signoff/pending`:
   alone take about twice their budget, and the request crossing of four tile
   rows about twice its own, so the plan's one-cycle loop does not close at
   this clock with these cells and wires.
-- The tile's route was cut short after two passes (7,445 markers), so its
-  routing, DRC and LVS checks fail. A route run whole from global route
-  left 6,872 after its third pass, most of them end-of-line keep-out
-  markers on M2 between neighbouring pins' access stubs, which more passes
-  of the same kind do not clear. The next attempt acts on pin access.
-- The tile's pin access change (AO221x1 swapped for AO222x2 before global
-  route) left 4,833 markers after two passes against 7,445; a full route
-  with it, and the M3 markers beside the grid's via stacks, are next
-  (`runs/tile_pin_access.rst`). The committed tile flow includes the swap,
-  so it no longer rebuilds the final tile of `runs/tile_final.rst` exactly.
+- The tile's route. With the AO221x1 swap and the edge ring kept for the
+  top, a whole route fell from 22,272 markers to 58 in twelve snapshots
+  and was stopped there (`runs/top_ring.rst`); its whole sign-off run
+  passes DRC and finds one short in LVS. The markers left are M3 shorts
+  and spacing where north and south pins stand on the supply grid's via
+  stacks at the core's edge rows, so the pin placement must keep M3 pins
+  off those stacks as it keeps M5 pins off the straps; that changes the
+  tile's floorplan and is not done. The committed tile flow includes the
+  swap and the ring, so it no longer rebuilds the final tile of
+  `runs/tile_final.rst` exactly.
 - The top's first full pass (`runs/top_final.rst`): its global route
   overflowed by 2,722 once the tile's final views left the top no margin
   inside the tiles' pin edges, its detailed route was stopped after two
   passes (24,764 markers), and no repair ran after global route. Its
-  sign-off misses are listed in `signoff/pending`.
+  sign-off misses are listed in `signoff/pending`. The second route, on
+  the kept ring, overflowed by 261 at the west and east strips' north ends
+  and the spine's crossings of the channels, and its detailed route was
+  stopped at 6,408 markers after nine passes. In the first pass two
+  thirds of the markers stood in the north strip, most of them beside
+  multi-input cells (AO221x1 about nine a cell); the tile's swap and
+  spacing are not yet in the top's flow (`runs/top_ring.rst`).
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
