@@ -54,7 +54,7 @@ utl::info FLW 43 "$swapped AO221x1 cells replaced by AO222x2"
 # overflowed by 2,722 at the spine; with the ring free, by 253 on the same
 # placement (runs/top_ring.rst). The east and west sides are kept on every
 # layer, for the top's vertical wires in the spine and the strips. The
-# north and south sides are kept on the horizontal layers, for the row
+# north and south sides are kept on M1, M2, M4 and M6, for the row
 # channels, and leave M3 and M5, the layers of their pins, to the tile:
 # with lanes there the global router's reserve on M3 and M5 left fewer
 # tracks than pins where the ring fills the first row of gcells, and it

@@ -29,10 +29,10 @@ set corner [string tolower $tile_corner]
 write_timing_model -library_name iq_tile_$corner -cell_name iq_tile $views/iq_tile_$corner.lib
 
 # The abstract obstructs the core and, in the edge ring, only the tile's own
-# wires in its pins' lanes (scripts/tile_abstract.py). The ring's
+# wires where the router was let in (scripts/tile_abstract.py). The ring's
 # obstructions, which kept the router out, are left out of it. A database
 # from before global route has none, and no wires in the ring: its abstract
-# obstructs each lane from pin to core, as the routed tile will.
+# obstructs what the routed tile may use there (--projected).
 if {$tile_corner eq "SS"} {
   set block [ord::get_db_block]
   set lanes [expr {[llength [$block getObstructions]] == 0 ? "--projected" : ""}]
