@@ -270,6 +270,27 @@ it in two wires of 120 fF with 2.4 ns of slew on the detoured route
 repair more than the plan; at placement the same loop read -418.1 ps
 (``runs/flat_place_t3.rst``).
 
+In a later session (that of ``runs/top_ring.rst``) the same target ran
+for func at TT and FF on the same netlists, one mode and corner a run with
+4 threads, two side by side beside other runs: 52 and 54 minutes, 10.4 GB
+each. The table puts them beside the SS run.
+
+=================  ==========  ==========  ==========
+path (slack, ps)   SS          TT          FF
+=================  ==========  ==========  ==========
+loop               -3,329.3    -2,844.2    -2,543.3
+snoop, write bus   -1,151.7    -751.2      -513.1
+snoop, broadcast   -3,674.3    -3,104.9    -2,779.0
+kill               -489.7      -230.4      -88.7
+overall            -3,907.7    -3,263.8    -2,899.0
+=================  ==========  ==========  ==========
+
+Runs of shift at FF and capture at TT were started beside a run of shift
+at SS and stopped within minutes, when the two shift runs held 16.3 and
+17.5 GB and the machine had 3 GB left; capture at SS and FF and shift at
+TT were not started. The shift run at SS
+was stopped after 64 minutes without a result, at the session's end.
+
 What did not run
 ================
 

@@ -230,7 +230,11 @@ the deck found no marker in the judged rules on its 36 windows (195 in
 11 rules on the two-pass route), and its record on the bench's workload
 start, 123.4 ns against the recorded 116.8 ns of the run before the
 bench's reset order changed. Routing, LVS, slack, clocks and slew stay
-open. The table compares it with the whole run of ``runs/tile_final.rst``.
+open. After the pending rows were brought to its figures, a second whole
+run with ``--record`` (8 jobs, 47 minutes) ended SIGNOFF OPEN, 21 groups
+passed and the five above open, and wrote its row to ``runs/signoff.csv``.
+The table compares the first run with the whole run of
+``runs/tile_final.rst``.
 
 =============================  ==================  ==================
 Group                          two-pass route      ring kept

@@ -10,9 +10,10 @@ SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 <img src="runs/pictures/iq_tile_route.png" width="300" alt="routed tile, M2 to M6">
 
 The design is **not signed off**. The RTL is frozen (section below). Both
-levels have a final database and GDS and have had a whole sign-off run,
-and both fail. The tile fails on the loop's timing and on the router's
-markers of a route cut short after two passes. The top of the first full
+levels have a final database and GDS and have had a whole sign-off run.
+The tile with its edge ring kept ends SIGNOFF OPEN: what fails (the loop's
+timing, 58 routing markers, one LVS short, clock and signal slew) is on
+the pending list (`runs/top_ring.rst`). The top of the first full
 pass (`runs/top_final.rst`) was routed on a global route that overflowed
 with the tile's final views, its detailed route was stopped after two
 passes, and it had no repair after global route, so it fails timing by
@@ -141,9 +142,10 @@ Open, each with its figure in `signoff/pending`:
   reported. This stands in `signoff/pending` as a tool item
   (`crookston_iq:record`); the groups were run alone with `--only` in its
   place, and their figures are in `runs/top_final.rst`.
-- Flat timing of the final netlists over both levels ran for func at SS
-  only (31 minutes); the other eight modes and corners of `make
-  flat-timing-final` have not run.
+- Flat timing of the first full pass's final netlists over both levels
+  ran for func at SS, TT and FF (31, 52 and 54 minutes; `runs/top_final.rst`);
+  shift and capture have not completed at any corner, since a shift run
+  holds 16 to 17.5 GB and two of them left the machine 3 GB.
 - Clock insertion over both levels: about 510 ps against about 200 ps. The
   tile's own tree takes about 217 ps of it.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
