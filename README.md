@@ -22,7 +22,8 @@ not run, since no whole sign-off run of the top completed (memory). The
 tile's router now keeps the ring between its core and die for the top but
 for its pins' lanes, which cut the top's global route overflow from 2,722
 to 261 and let a whole tile route reach 58 markers; the top's second route
-on it had not finished when this was written (`runs/top_ring.rst`). The
+on it was stopped at 6,408 markers after nine passes, with no final
+database (`runs/top_ring.rst`). The
 wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
 after three timing attempts.
 
@@ -36,7 +37,9 @@ state of commit 000b378), the top's tree figures are run F of
 the top's route is `runs/top_route.rst` (commit f40db0e, 28 um strip).
 The top's first full pass is `runs/top_final.rst` (commit c46b9df with the
 route and final stage changes of its record), the tile's pin access change
-`runs/tile_pin_access.rst` (commit 20f1416).
+`runs/tile_pin_access.rst` (commit 20f1416), and the ring-kept tile and the
+top's second route `runs/top_ring.rst` (flow of commit 31c7a29; the tile's
+views from the abstract script of commit 6f43c72).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
