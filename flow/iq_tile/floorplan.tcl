@@ -249,7 +249,12 @@ proc under_strap {x} {
 }
 
 # North and south pins alternate between M3 and M5 on evenly spread slots.
-# A slot over an M5 strap column takes M3.
+# No pin of either layer stands in an M5 strap column: an M5 pin there would
+# share the strap's tracks, and an M3 pin's wire into the core would cross
+# the M3 pads of the grid's via stacks from the edge rows' M2 rails to the
+# strap (a slot there took M3 in the ring-kept tile, whose route ended with
+# 52 M3 markers and one LVS short at those pads). A pin that falls in a
+# column, or on a track already taken, moves east by one track at a time.
 set pin_length 0.2
 set corner 1.0
 set count [llength $north]
@@ -258,10 +263,9 @@ array set taken {}
 for {set index 0} {$index < $count} {incr index} {
   set x [expr {$corner + ($index + 0.5) * $step}]
   set layer [expr {$index % 2 ? "M5" : "M3"}]
-  if {$layer eq "M5" && [under_strap [on_track M5 $x]]} { set layer M3 }
   set x [on_track $layer $x]
   lassign $track($layer) offset pitch
-  while {[info exists taken($layer,$x)] || ($layer eq "M5" && [under_strap $x])} {
+  while {[info exists taken($layer,$x)] || [under_strap $x]} {
     set x [expr {$x + $pitch}]
   }
   set taken($layer,$x) 1
