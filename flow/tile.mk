@@ -120,7 +120,7 @@ tile-timing: tile-place
 # $(call tile_stage,NAME,PREVIOUS,SCRIPT,OUTPUTS[,SETTINGS]) runs one stage after placement.
 define tile_stage
 	$(call stamp_run,$(TILE_BUILD)/$(1).sha256,$(4),\
-	  $(TILE_BUILD)/$(2).sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(3),\
+	  $(TILE_BUILD)/$(2).sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl flow/pin_access.tcl $(3),\
 	  $(TILE_TOOLS) $(5),\
 	  $(call tile_run,$(3),$(1)))
 endef

@@ -232,7 +232,7 @@ top-cts-timing: top-cts
 # Global route and its congestion picture
 # ----------------------------------------------------------------------------
 top-route-global: top-cts
-	$(call top_late_stage,5_1_grt,4_cts,$(TOP_FLOW)/route_global.tcl,$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/route_global.txt,,$(TOP_FLOW)/route_layers.tcl)
+	$(call top_late_stage,5_1_grt,4_cts,$(TOP_FLOW)/route_global.tcl,$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/route_global.txt,,$(TOP_FLOW)/route_layers.tcl flow/pin_access.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_picture.sha256,$(TOP_BUILD)/reports/crookston_iq_route_global.png,\
 	  $(TOP_BUILD)/5_1_grt.sha256 $(TOP_FLOW)/picture_route.tcl flow/picture_box.tcl flow/picture.py,\
 	  $(TOP_TOOLS),\

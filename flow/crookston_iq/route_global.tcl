@@ -17,6 +17,19 @@ set_routing_layers -signal M2-M8 -clock M4-M8
 source flow/crookston_iq/route_layers.tcl
 set_global_routing_layer_adjustment M8 1.0
 
+# Pin access as in the tile's flow (runs/tile_pin_access.rst): AO221x1
+# becomes AO222x2, and every cell keeps one free site on its right. In the
+# first full pass the north strip's AO221x1 cells had 8.6 router markers
+# each and BUFx2 0.2 (runs/top_ring.rst). The swap comes before the first
+# parasitics estimate of the session.
+source flow/pin_access.tcl
+set swapped [swap_ao221 [ord::get_db_block]]
+global_connect
+utl::info FLW 92 "$swapped AO221x1 cells replaced by AO222x2"
+set_placement_padding -global -right 1
+detailed_placement
+check_placement -verbose
+
 # Up to thirty rounds of congestion repair. The router stops as soon as
 # nothing overflows.
 tee -variable route_log {
