@@ -58,16 +58,19 @@ utl::info FLW 91 "global route overflow $overflow"
 # ----------------------------------------------------------------------------
 # Repair on the global route
 # ----------------------------------------------------------------------------
-# Only a route without overflow gives parasitics worth repairing against.
-# Moved cells are rerouted incrementally. TOP_ROUTE_REPAIR=0 leaves the
-# repair out, for a route that must reach the detailed router sooner; its
-# record then says so.
+# Repair runs on the route's own parasitics, with or without overflow.
+# The first full pass left it out where the route overflowed, and its
+# detoured, unrepaired wires read 2.4 ns of slew and -4,740 ps of setup in
+# sign-off (runs/top_final.rst); overflow in a few gcells makes the
+# estimate pessimistic there only. Moved cells are rerouted incrementally.
+# TOP_ROUTE_REPAIR=0 leaves the repair out, for a route that must reach
+# the detailed router sooner; its record then says so.
 set report build/crookston_iq/reports/timing_route_global.txt
 file delete $report
 estimate_parasitics -global_routing
 summary $report "global route, before repair"
 set repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR) ne "0"}]
-if {$overflow == 0 && $repair} {
+if {$repair} {
   repair_design
   global_route -start_incremental
   detailed_placement
