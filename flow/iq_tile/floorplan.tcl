@@ -236,7 +236,14 @@ set strap_columns [lsort -unique $strap_columns]
 proc on_track {layer position} {
   upvar track track
   lassign $track($layer) offset pitch
-  return [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
+  return [format %.3f [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]]
+}
+
+# Centre x (um, on the track grid) of a placed pin
+proc pin_x {block name} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set dbu [$block getDefUnits]
+  return [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
 }
 
 proc under_strap {x} {
@@ -255,6 +262,8 @@ proc under_strap {x} {
 # strap (a slot there took M3 in the ring-kept tile, whose route ended with
 # 52 M3 markers and one LVS short at those pads). A pin that falls in a
 # column, or on a track already taken, moves east by one track at a time.
+# The pin placer may snap a pin one track west of the location it is given
+# (PPL-0070), so the test is made on where it put the pin.
 set pin_length 0.2
 set corner 1.0
 set count [llength $north]
@@ -265,15 +274,24 @@ for {set index 0} {$index < $count} {incr index} {
   set layer [expr {$index % 2 ? "M5" : "M3"}]
   set x [on_track $layer $x]
   lassign $track($layer) offset pitch
-  while {[info exists taken($layer,$x)] || [under_strap $x]} {
-    set x [expr {$x + $pitch}]
+  set width [expr {[[[$db getTech] findLayer $layer] getWidth] / double($dbu)}]
+  while 1 {
+    while {[info exists taken($layer,$x)] || [under_strap $x]} {
+      set x [format %.3f [expr {$x + $pitch}]]
+    }
+    place_pin -pin_name [lindex $north $index] -layer $layer -location [list $x $die] \
+      -pin_size [list $width $pin_length] -force_to_die_boundary
+    set placed_x [pin_x $block [lindex $north $index]]
+    if {![info exists taken($layer,$placed_x)] && ![under_strap $placed_x]} break
+    set x [format %.3f [expr {$x + $pitch}]]
   }
   set taken($layer,$x) 1
-  set width [expr {[[[$db getTech] findLayer $layer] getWidth] / double($dbu)}]
-  place_pin -pin_name [lindex $north $index] -layer $layer -location [list $x $die] \
-    -pin_size [list $width $pin_length] -force_to_die_boundary
+  set taken($layer,$placed_x) 1
   place_pin -pin_name [lindex $south $index] -layer $layer -location [list $x 0] \
     -pin_size [list $width $pin_length] -force_to_die_boundary
+  if {[pin_x $block [lindex $south $index]] != $placed_x} {
+    utl::error FLW 7 "[lindex $south $index] not below [lindex $north $index]"
+  }
 }
 
 # Spine pins on every second M4 track, centred on the east edge
