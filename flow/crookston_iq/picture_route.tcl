@@ -27,11 +27,23 @@ foreach inst [$block getInsts] {
   box $file $kind [$inst getBBox]
 }
 
-set report [open build/crookston_iq/reports/congestion_route.rpt]
-while {[gets $report line] >= 0} {
-  if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-    puts $file "overflow $x0 $y0 $x1 $y1"
+# The router writes no congestion report for a route without overflow, so
+# a missing report passes only where the stage's summary reads overflow 0.
+set congestion build/crookston_iq/reports/congestion_route.rpt
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  while {[gets $report line] >= 0} {
+    if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      puts $file "overflow $x0 $y0 $x1 $y1"
+    }
+  }
+  close $report
+} else {
+  set summary [open build/crookston_iq/reports/route_global.txt]
+  set text [read $summary]
+  close $summary
+  if {![regexp -line {^overflow 0$} $text]} {
+    error "picture_route: no congestion report, and the global route's summary does not read overflow 0"
   }
 }
-close $report
 close $file
