@@ -65,6 +65,15 @@ utl::info FLW 91 "global route overflow $overflow"
 # estimate pessimistic there only. Moved cells are rerouted incrementally.
 # TOP_ROUTE_REPAIR=0 leaves the repair out, for a route that must reach
 # the detailed router sooner; its record then says so.
+# The tiles' timing views carry no slew limit on their pins, so repair saw
+# none of the slews on the write bus into row 0, whose nets the router had
+# detoured to ten times their half perimeter to clear overflow: the third
+# top's route read 9,066 ps at u_tile_0/wr_vec_in[129], 1,425 tile pins
+# over 320 ps and -4,118.7 ps of setup after repair. The cells' library
+# default (320 ps in the kit's Liberty) is set on the whole design, so that
+# the tiles' pins are held to it as the cells' pins are.
+set_max_transition 320 [current_design]
+
 set report build/crookston_iq/reports/timing_route_global.txt
 file delete $report
 estimate_parasitics -global_routing
