@@ -22,6 +22,23 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Edge ring
+# ----------------------------------------------------------------------------
+# The ring's obstructions (grt.tcl) kept the tile's router out of the top's
+# part of the edge ring; they are no layout. The abstract leaves them out
+# and obstructs the tile's own shapes in the ring instead (views.tcl),
+# from which the top's router keeps its spacing. The router's last markers
+# stood between a wire and such an obstruction (M4 in two east pin lanes,
+# M2 at the core's east edge), with no shape of the layout beside the
+# wire. The final database holds the layout alone.
+set ring 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr ring
+}
+utl::info FLW 53 "$ring edge ring obstructions removed from the final database"
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # The database and the DEF are written before extraction, which drops the

@@ -30,12 +30,13 @@ write_timing_model -library_name iq_tile_$corner -cell_name iq_tile $views/iq_ti
 
 # The abstract obstructs the core and, in the edge ring, only the tile's own
 # wires where the router was let in (scripts/tile_abstract.py). The ring's
-# obstructions, which kept the router out, are left out of it. A database
-# from before global route has none, and no wires in the ring: its abstract
-# obstructs what the routed tile may use there (--projected).
+# obstructions, which kept the router out, are left out of it (the final
+# database has none). A database from before global route has no wires in
+# the ring: its abstract obstructs what the routed tile may use there
+# (--projected).
 if {$tile_corner eq "SS"} {
   set block [ord::get_db_block]
-  set lanes [expr {[llength [$block getObstructions]] == 0 ? "--projected" : ""}]
+  set lanes [expr {$stage in {2_floorplan 3_place_global 3_place 4_cts} ? "--projected" : ""}]
   foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
   write_abstract_lef -bloat_factor 0 $views/iq_tile_exact.lef
   exec python3 scripts/tile_abstract.py --lef $views/iq_tile_exact.lef --out $views/iq_tile.lef {*}$lanes >@ stdout 2>@ stderr
