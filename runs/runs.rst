@@ -58,6 +58,9 @@ tile, ring kept            global route         -332.6      -650.6      +5.6    
 tile, ring kept            route, 12 snapshots  -375.1      -714.3      +3.3        0          58      5,687      ``top_ring.rst``
 top, second route          global route         -4,068.4    -6,811.2    -788.6      261        n/r     n/r        ``top_ring.rst``
 top, second route          route, nine passes   n/r         n/r         n/r         261        6,408   n/r        ``top_ring.rst``
+tile, pins moved           global route         -366.9      -674.4      -2.2        0          n/r     5,661      ``tile_pins.rst``
+tile, pins moved           route, 49 passes     -395.1      -735.3      -3.0        0          3       5,661      ``tile_pins.rst``
+top, third, first route    global route         -4,118.7    -4,569.2    +6.4        0          n/r     n/r        ``tile_pins.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``

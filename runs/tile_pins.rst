@@ -1,0 +1,127 @@
+==============================================================
+Run record: tile pins off the strap columns and the third top
+==============================================================
+
+The ring-kept tile of ``runs/top_ring.rst`` ended its route with 58
+markers, 52 of them on M3 where north and south pins stood in the M5 strap
+columns and their wires crossed the M3 pads of the grid's via stacks on
+the core's edge rows. This record gives the pin placement change, the
+tile rebuilt on it from synthesis, and the third top, built from
+synthesis on this tile's floorplan and tree views with the tile's pin
+access changes and repair after global route. The machine was new at the
+start of the session, so both levels were rebuilt from the committed
+flow, the tile on 8 threads and the top on 7, side by side.
+
+Tile pins
+=========
+
+``flow/iq_tile/floorplan.tcl`` kept M5 pins out of the strap columns but
+sent a slot there to M3 at the same x. It now keeps both layers out of the
+columns (0.1 um past each strap). Its first form tested the location it
+gave the pin placer; the placer put 53 pins one track west of it
+(PPL-0070), into a column, as a scratch check of the floorplan database
+found. The loop now reads each placed pin back and moves on while the pin
+stands in a column or on a taken track, and stops if a south pin does not
+lie below its north twin. On the rebuilt floorplan the same check found
+0 of 2,144 M3 and M5 pins in the 36 strap columns, and
+``flow/check_floorplan.tcl`` passed every target on the placed top and
+tile, among them 0 tile pins off the top's tracks.
+
+Third top, first global route
+=============================
+
+The top was built from synthesis (``make top-route-global``, 7 threads)
+on the rebuilt tile's floorplan views for synthesis, placement and routing
+(``TILE_LEF`` and ``TILE_LIB``; the projected abstract, byte for byte the
+one of the tile's tree stage) and its tree views from the clock tree
+stage (``TILE_TREE_LIB``, SS and FF). The global route now swaps AO221x1
+for AO222x2 (202 cells) and keeps a free site right of every cell, as the
+tile's does, and repairs after the route whatever its overflow.
+
+The tree gave clk 510.6 ps mean at SS after the builder and 515.3 ps after
+balance (tiles 515.5 to 539.9 ps over both levels), as in the first two
+passes. The global route ended with 0 overflow after its 30 rounds and 0
+congested gcells after repair, against 261 in the second route; which of
+the changes (the abstract's north and south sides, the moved pins, the
+swap and spacing) gave that was not separated. Timing on the route's
+parasitics read -5,562.4 ps setup before repair and -4,118.7 ps after
+(hold +6.4 ps at SS).
+
+The worst path after repair runs from ``u_wake_bus.feed_tag[28]`` through
+the write bus's snoop into ``u_tile_0/wr_vec_in[129]`` and down the
+column to ``u_tile_6``: 2,999 ps of it lie in one wire, the net from
+``wire15431`` (BUFx16f at 89, 448 um) to the two row-0 tiles' pins at
+x = 70 and 163 um, with 245.9 fF of wire and 9,033 ps of slew at the
+tile's pin. Its route guides add up to about 1,597 um against a half
+perimeter of 105 um: the router cleared its overflow by sending the net
+down the west strip and along the middle channel. A scratch count over
+the database found 140 of 33,140 signal nets whose guides exceed three
+times their half perimeter plus 50 um, nearly all three-pin nets of the
+write bus into tiles 0 and 1. Repair saw none of these slews, since the
+tile's timing view carries no slew limit on its pins; with the cells'
+limit of 320 ps set on the design, the same database shows 1,425 tile
+pins over it. ``route_global.tcl`` now sets that limit before repair.
+
+Tile route
+==========
+
+The tile was rebuilt from synthesis on the new pins (``make tile-final``,
+8 threads, snapshots kept). The tree stage read -265.5 ps setup at SS and
++9.8 ps hold at FF; the global route swapped 2,959 AO221x1 cells, kept the
+ring with 21 obstructions and ended with 0 overflow in 11.6 minutes, at
+-366.9 ps setup (SS), -138.6 ps (FF) and -2.2 ps hold at FF after its hold
+repair. The detailed route ran whole in 2 hours 48 minutes (peak
+17.0 GB). Its counts of violations after each pass:
+
+==========  ======  =====  =====  ===  ===  ===  =====  ======
+Pass        0       1      2      3    4    5    7-23   24-48
+==========  ======  =====  =====  ===  ===  ===  =====  ======
+markers     20,804  4,471  4,771  163  22   9    5      3
+==========  ======  =====  =====  ===  ===  ===  =====  ======
+
+The ring-kept route of ``runs/top_ring.rst`` had stood at 58 with 52 M3
+markers at the edge rows' via stacks; none of those is left. The three
+left are spacing between a wire and one of the ring's own obstructions:
+M4 beside the lanes of ``clear_vec[11]`` and ``free_out[0]`` on the east
+edge, and M2 of ``req_all[5]`` 13 nm inside the core's east edge. The
+obstructions are the router's keep-out for the top, not layout; the
+abstract leaves them out and obstructs the tile's own ring shapes, from
+which the top keeps its spacing. ``final.tcl`` now removes them from the
+final database, and ``views.tcl`` chooses the projected abstract by the
+stage instead of by their absence.
+
+The final stage (``make tile-final``) removed the 21 ring obstructions,
+filled and extracted: -395.1 ps setup at SS, -130.0 ps at FF, -735.3 ns
+TNS, hold +23.0 ps at SS and -3.0 ps at FF on two scan inputs
+(``u_select/age_row_q[1][24]`` SI -3.03 ps, ``age_row_q[2][3]`` SI
+-0.04 ps), 41,758 cells and 5,660.6 um2, 63.1% with taps, 23.9% SLVT,
+660 hold buffers (0.85% of the area). No hold ECO on the routed database
+has been written yet. ``make tile-views`` wrote the exact abstract and the
+three corners' models, one corner a session (517 s). The layout picture
+is ``runs/pictures/iq_tile_route_pins.png``.
+
+Tile sign-off
+=============
+
+A whole run (``signoff run signoff/iq_tile.toml``, 6 jobs, 54 minutes)
+on the new final database ended SIGNOFF FAIL with 22 groups passed, and
+failed only on the pending rows ``iq_tile:routing`` and ``iq_tile:lvs``,
+under which nothing failed any more: routing passed (no router marker
+read in the final database) and LVS passed (the short of the ring-kept
+tile is gone). Slack, clocks and electrical stayed open:
+
+=============================  ==================  ==================
+Group                          ring kept           pins moved
+=============================  ==================  ==================
+routing, sign-off's markers    58 in 3 rules       passed
+shorts in the GDS (LVS)        1                   passed
+DRC, judged rules              0                   passed
+setup at SS, func (ps)         -369.3              -377.2
+outputs at SS (ps)             -342.0              -326.8
+hold at FF (ps)                -1.5                -3.0
+clock-pin slew at TT (ps)      65.4 on 13 pins     69.6 on 9 pins
+slew over 320 ps at SS         48 pins             30 pins
+=============================  ==================  ==================
+
+The two rows were removed and the slack, clocks and electrical rows
+brought to these figures.

@@ -7,25 +7,25 @@ select per port, write-back slot reservation and load-hit speculation with
 cancel and re-arm. It is built on ASAP7 for 0.9 GHz at SS, from hand-written
 SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 
-<img src="runs/pictures/iq_tile_route.png" width="300" alt="routed tile, M2 to M6">
+<img src="runs/pictures/iq_tile_route_pins.png" width="300" alt="routed tile, M2 to M6">
 
 The design is **not signed off**. The RTL is frozen (section below). Both
-levels have a final database and GDS and have had a whole sign-off run.
-The tile with its edge ring kept ends SIGNOFF OPEN: what fails (the loop's
-timing, 58 routing markers, one LVS short, clock and signal slew) is on
-the pending list (`runs/top_ring.rst`). The top of the first full
-pass (`runs/top_final.rst`) was routed on a global route that overflowed
-with the tile's final views, its detailed route was stopped after two
-passes, and it had no repair after global route, so it fails timing by
-nanoseconds and fails routing, DRC, clocks, slew and IR drop; its LVS has
-not run, since no whole sign-off run of the top completed (memory). The
-tile's router now keeps the ring between its core and die for the top but
-for its pins' lanes, which cut the top's global route overflow from 2,722
-to 261 and let a whole tile route reach 58 markers; the top's second route
-on it was stopped at 6,408 markers after nine passes, with no final
-database (`runs/top_ring.rst`). The
-wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
-after three timing attempts.
+levels have had a final database, GDS and a whole sign-off run. The tile,
+rebuilt with its north and south pins kept out of the supply straps'
+columns, routes clean and passes sign-off's routing, DRC and LVS; what
+stays open in it is the loop's timing, two scan-input hold misses of 3 ps
+and less, and clock and signal slew (`runs/tile_pins.rst`). The top of the
+first full pass (`runs/top_final.rst`) was routed on a global route that
+overflowed, its detailed route was stopped after two passes, and it had no
+repair after global route, so it fails timing by nanoseconds and fails
+routing, DRC, clocks, slew and IR drop; its LVS has not run, since no
+whole sign-off run of the top completed (memory). The third top, rebuilt
+on the new tile's views, reached a global route without overflow, but the
+router cleared it by detouring 140 nets of the write bus into row 0 to up
+to fifteen times their half perimeter, and repair did not see their slews, since
+the tile's views carry no slew limit; it has no detailed route yet
+(`runs/tile_pins.rst`). The wakeup-select loop, the write-cycle snoop and
+the miss kill miss the clock after three timing attempts.
 
 ## Targets and results
 
@@ -39,7 +39,9 @@ The top's first full pass is `runs/top_final.rst` (commit c46b9df with the
 route and final stage changes of its record), the tile's pin access change
 `runs/tile_pin_access.rst` (commit 20f1416), and the ring-kept tile and the
 top's second route `runs/top_ring.rst` (flow of commit 31c7a29; the tile's
-views from the abstract script of commit 6f43c72).
+views from the abstract script of commit 6f43c72). The tile rebuilt on the moved pins and the third
+top are `runs/tile_pins.rst` (the tile's flow of commit 74200a4, the top's
+first global route of commit cde0202 and its second of cae3f80).
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,16 +50,16 @@ views from the abstract script of commit 6f43c72).
 | Entering to issue, sources ready | at most 6 cycles | 4 | bench `chain` |
 | Two loads and two ALU ops a cycle | 4 a cycle | 4 | bench `loadmix` |
 | Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
-| Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile | `runs/tile_final.rst`, `runs/top_ring.rst` |
-| Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile | `runs/tile_final.rst`, `runs/top_ring.rst` |
+| Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile; -377.2 ps (outputs -326.8 ps) on the tile rebuilt on the moved pins | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
+| Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile; -3.0 ps on two scan inputs, tile on the moved pins, no hold ECO yet | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
 | Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair) | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
-| Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst` |
-| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst` |
+| Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows; 3 after 49 passes with the pins kept out of the strap columns, all against the ring's own obstructions, and none in sign-off's routing group on the final database, which holds no obstruction | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
+| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
 | Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there | `runs/top_final.rst`, `runs/top_ring.rst` |
-| Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F) | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst` |
+| Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
 | Cells in the top | about 13,000 (estimate) | 16,552 at synthesis, with the grant merge | `runs/flat_place_t3.rst` |
@@ -118,16 +120,14 @@ Open, each with its figure in `signoff/pending`:
   alone take about twice their budget, and the request crossing of four tile
   rows about twice its own, so the plan's one-cycle loop does not close at
   this clock with these cells and wires.
-- The tile's route. With the AO221x1 swap and the edge ring kept for the
-  top, a whole route fell from 22,272 markers to 58 in twelve snapshots
-  and was stopped there (`runs/top_ring.rst`); its whole sign-off run
-  passes DRC and finds one short in LVS. The markers left are M3 shorts
-  and spacing where north and south pins stand on the supply grid's via
-  stacks at the core's edge rows, so the pin placement must keep M3 pins
-  off those stacks as it keeps M5 pins off the straps; that changes the
-  tile's floorplan and is not done. The committed tile flow includes the
-  swap and the ring, so it no longer rebuilds the final tile of
-  `runs/tile_final.rst` exactly.
+- The tile's hold and slew. The tile rebuilt with its pins out of the
+  strap columns routed to three markers, all against the ring's own
+  keep-out, and passes sign-off's routing, DRC and LVS
+  (`runs/tile_pins.rst`); two shift paths miss hold at FF by 3.0 and
+  0.04 ps, for which no hold ECO on the routed database has been written,
+  and 9 clock pins and 30 signal pins exceed their slew limits. The
+  committed tile flow no longer rebuilds the final tiles of
+  `runs/tile_final.rst` and `runs/top_ring.rst` exactly.
 - The top's first full pass (`runs/top_final.rst`): its global route
   overflowed by 2,722 once the tile's final views left the top no margin
   inside the tiles' pin edges, its detailed route was stopped after two
@@ -137,8 +137,14 @@ Open, each with its figure in `signoff/pending`:
   and the spine's crossings of the channels, and its detailed route was
   stopped at 6,408 markers after nine passes. In the first pass two
   thirds of the markers stood in the north strip, most of them beside
-  multi-input cells (AO221x1 about nine a cell); the tile's swap and
-  spacing are not yet in the top's flow (`runs/top_ring.rst`).
+  multi-input cells (AO221x1 about nine a cell) (`runs/top_ring.rst`).
+  The third top has the tile's swap and spacing and repairs after global
+  route whatever the overflow; its route ended without overflow, but with
+  140 write-bus nets into row 0 detoured, 1,425 tile pins over the slew
+  limit that the tile's views do not carry, and -4,118.7 ps after repair.
+  The global route now holds the design to the cells' slew limit before
+  repair; its run with that limit is recorded in `runs/tile_pins.rst`.
+  The top has no detailed route of this pass.
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
