@@ -125,3 +125,44 @@ slew over 320 ps at SS         48 pins             30 pins
 
 The two rows were removed and the slack, clocks and electrical rows
 brought to these figures.
+
+The first route's picture is
+``runs/pictures/crookston_iq_route_global_top3.png``; with no overflow it
+has no congested gcell to show. The picture stage first stopped there,
+since the router writes no congestion report for a route without
+overflow; ``picture_route.tcl`` now accepts a missing report only where
+the stage's summary reads overflow 0, and was seen to stop on a summary
+that reads overflow 5.
+
+Third top, second global route
+==============================
+
+The stage was run again with the slew limit (7 threads). The route
+repeated the first: 0 overflow and -5,562.4 ps before repair. Repair then
+ran for 1 hour 45 minutes without finishing its first step
+(``repair_design``) and was stopped to leave the machine to the tile's
+sign-off runs. A stack sample of the process showed why: each repeater
+that repair makes asks for the wire's parasitics, which reroutes the
+dirty nets globally (``EstimateParasitics::ensureWireParasitic``,
+``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::run``,
+``check2DEdgesUsage`` over the whole grid), so the cost grows with the
+number of repeaters on the detoured nets. The first route's repair, which
+saw no tile pin's slew, finished its ``repair_design`` within 15
+minutes. No figure of the repaired second route exists.
+
+What follows for the top is the detours' cause, not their repair: the
+140 nets run from the north strip to row 0's north pins across the 12 um
+band between them, beside the 880 tie cells of row 0's payload inputs,
+and the router left that band for the strips and the middle channel. How
+the band's capacity is lost (the pins' gcells at the tiles' edge, the tie
+cells, the layers' reserves) was not read in this session.
+
+What did not run
+================
+
+No hold ECO on the routed tile was written, so its two hold misses of
+3.0 and 0.04 ps at FF stand. The top has no detailed route, final
+database, GDS or sign-off run of this pass; the first full pass's
+figures in ``runs/top_final.rst`` stay the top's latest. The whole
+sign-off run of the top (``crookston_iq:record``) was not tried again,
+since there was no top final database. Flat timing did not run.

@@ -143,8 +143,10 @@ Open, each with its figure in `signoff/pending`:
   140 write-bus nets into row 0 detoured, 1,425 tile pins over the slew
   limit that the tile's views do not carry, and -4,118.7 ps after repair.
   The global route now holds the design to the cells' slew limit before
-  repair; its run with that limit is recorded in `runs/tile_pins.rst`.
-  The top has no detailed route of this pass.
+  repair; its run with that limit was stopped unfinished after 1 hour 45
+  minutes of repair, which reroutes the detoured nets for every repeater
+  (`runs/tile_pins.rst`). The detours' cause in the band north of row 0
+  is the next step. The top has no detailed route of this pass.
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
