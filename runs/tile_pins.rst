@@ -153,9 +153,15 @@ minutes. No figure of the repaired second route exists.
 What follows for the top is the detours' cause, not their repair: the
 140 nets run from the north strip to row 0's north pins across the 12 um
 band between them, beside the 880 tie cells of row 0's payload inputs,
-and the router left that band for the strips and the middle channel. How
-the band's capacity is lost (the pins' gcells at the tiles' edge, the tie
-cells, the layers' reserves) was not read in this session.
+and the router left that band for the strips and the middle channel. The
+guides of ``net15430`` (gcells of 0.57 um) leave ``u_tile_0``'s pin north
+on M5, M3 and M5 for 4 um, run west on M6 to x = 47 um, reach the driver
+by M2 along y = 445 um from the west strip, and reach ``u_tile_1``'s pin
+by the west strip, the middle channel and the spine. That reads as a band
+whose horizontal layers (M2, M4 and M6; M8 carries power) were full
+where the write bus fans out from ``allocate`` to both tiles, one driver
+a bit; it is a reading of one net's guides, and the band's capacity and
+demand per gcell were not counted in this session.
 
 What did not run
 ================
