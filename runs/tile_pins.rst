@@ -172,3 +172,19 @@ database, GDS or sign-off run of this pass; the first full pass's
 figures in ``runs/top_final.rst`` stay the top's latest. The whole
 sign-off run of the top (``crookston_iq:record``) was not tried again,
 since there was no top final database. Flat timing did not run.
+
+Hold ECO trial
+==============
+
+A hold ECO on the routed tile was tried by hand in a scratch folder, on
+``5_2_route.odb`` (3 threads): parasitics extracted and read for SS and
+FF, the scan enable lifted, ``global_route -start_incremental``, hold
+repair at a 10 ps margin (18 endpoints, 18 buffers), the legaliser with
+every other cell locked, the wires of the 36 nets of the new buffers
+destroyed, ``global_route -end_incremental`` and ``detailed_route``.
+Track assignment then took every net of the tile (253,523 vertical and
+184,329 horizontal wires), and the router counted 1,027,569 violations at
+30% of its first pass, so the trial was stopped after 20 minutes. The
+router evidently routed every net again over its existing wires rather
+than the 36 that had lost theirs; why was not found. No ECO stage is in
+the flow, and the tile's two hold misses stand.
