@@ -185,6 +185,7 @@ destroyed, ``global_route -end_incremental`` and ``detailed_route``.
 Track assignment then took every net of the tile (253,523 vertical and
 184,329 horizontal wires), and the router counted 1,027,569 violations at
 30% of its first pass, so the trial was stopped after 20 minutes. The
-router evidently routed every net again over its existing wires rather
-than the 36 that had lost theirs; why was not found. No ECO stage is in
+counts read as every net being routed again over its existing wires,
+not only the 36 that had lost theirs; this was not confirmed, and the
+cause was not found. No ECO stage is in
 the flow, and the tile's two hold misses stand.
