@@ -6,16 +6,16 @@ iq_tile-func,bench_load_mix_issue_rate,4
 iq_tile-func,bench_ready_issue_cycles,4
 iq_tile-func,bench_workload_end_ns,3459.4
 iq_tile-func,bench_workload_start_ns,123.4
-iq_tile-func,cell_area_um2,5686.71
+iq_tile-func,cell_area_um2,5660.64
 iq_tile-func,core_area_um2,9032.6
 iq_tile-func,die_area_um2,9239.05
 iq_tile-func,excepted_endpoints,15936
 iq_tile-func,exceptions,5
-iq_tile-func,hold_slack_ns,-0.001548
+iq_tile-func,hold_slack_ns,-0.003033
 iq_tile-func,max_delays_ns,5.111
 iq_tile-func,period_ns,1.111
-iq_tile-func,power_mw,11.8934
-iq_tile-func,setup_slack_ns,-0.369299
+iq_tile-func,power_mw,11.7983
+iq_tile-func,setup_slack_ns,-0.377157
 iq_tile-func,synth_cells,34533
 iq_tile-func,timed_endpoints,19744
-iq_tile-func,wire_length_um,448585
+iq_tile-func,wire_length_um,443425

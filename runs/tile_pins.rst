@@ -189,3 +189,15 @@ counts read as every net being routed again over its existing wires,
 not only the 36 that had lost theirs; this was not confirmed, and the
 cause was not found. No ECO stage is in
 the flow, and the tile's two hold misses stand.
+
+Recorded sign-off run
+=====================
+
+With the two rows removed, a second whole run with ``--record`` (6 jobs,
+61 minutes, beside the shift configuration's run and the CI check) ended
+SIGNOFF OPEN iq_tile-func: 23 groups passed; slack, clocks and electrical
+open, each on its pending row. It wrote the tile's row of
+``runs/signoff.csv``: 11.80 mW, setup -0.37716 ns, hold -0.003033 ns,
+5,660.6 um2 of cells, 443,425 um of wire, static IR drop 0.315% in func.
+The run of the shift configuration (``-D activity=shift``) had not ended
+when this record was written.

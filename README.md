@@ -14,7 +14,8 @@ levels have had a final database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
 columns, routes clean and passes sign-off's routing, DRC and LVS; what
 stays open in it is the loop's timing, two scan-input hold misses of 3 ps
-and less, and clock and signal slew (`runs/tile_pins.rst`). The top of the
+and less, and clock and signal slew; its recorded whole run ends SIGNOFF
+OPEN (`runs/tile_pins.rst`). The top of the
 first full pass (`runs/top_final.rst`) was routed on a global route that
 overflowed, its detailed route was stopped after two passes, and it had no
 repair after global route, so it fails timing by nanoseconds and fails
@@ -72,7 +73,7 @@ first global route of commit cde0202 and its second of cae3f80).
 | Shift group share | at most 30% of flops | 26.5% largest (group 0, 6,235 of 23,521 flops) | `doc/scan_map.rst`, `runs/scan.rst` |
 | Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `runs/top_final.rst` |
 | No control output unknown after reset | none | 0 unknown of 144 samples, RTL, placed and final netlists | `runs/scan.rst`, `runs/top_final.rst` |
-| Static IR drop, tile | 0.5% | 0.36% in func, 0.16% in shift | `runs/ir.rst` |
+| Static IR drop, tile | 0.5% | 0.36% in func, 0.16% in shift; 0.315% in func on the tile on the moved pins | `runs/ir.rst`, `runs/tile_pins.rst` |
 | Static IR drop, top | 1.85% | 3.35% VDD and 3.45% VSS in func, 2.24% and 2.34% in shift, at the north strip's east end | `runs/top_final.rst` |
 
 ## RTL freeze
