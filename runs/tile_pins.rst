@@ -199,5 +199,10 @@ SIGNOFF OPEN iq_tile-func: 23 groups passed; slack, clocks and electrical
 open, each on its pending row. It wrote the tile's row of
 ``runs/signoff.csv``: 11.80 mW, setup -0.37716 ns, hold -0.003033 ns,
 5,660.6 um2 of cells, 443,425 um of wire, static IR drop 0.315% in func.
-The run of the shift configuration (``-D activity=shift``) had not ended
-when this record was written.
+The run of the shift configuration (``-D activity=shift``, 6 jobs, 70
+minutes, side by side with it) ended SIGNOFF FAIL iq_tile-shift: 23
+groups passed, slack, clocks and electrical open on the same rows, and
+the record group failed because ``runs/signoff.csv`` holds no row for
+iq_tile-shift (``run once with --record, and commit it``). Its figures:
+9.64 mW, static IR drop 0.271% with the shift run's activity, timing as
+in func.
