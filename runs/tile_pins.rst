@@ -160,8 +160,27 @@ by M2 along y = 445 um from the west strip, and reach ``u_tile_1``'s pin
 by the west strip, the middle channel and the spine. That reads as a band
 whose horizontal layers (M2, M4 and M6; M8 carries power) were full
 where the write bus fans out from ``allocate`` to both tiles, one driver
-a bit; it is a reading of one net's guides, and the band's capacity and
-demand per gcell were not counted in this session.
+a bit. A scratch count on the first route's database (guide boxes of
+signal nets on M2, M4 and M6 that lie inside the band, y = 436.44 to
+448.44 um, and cross a vertical line) agrees:
+
+==========  =========  =========  =========
+x (um)      M2         M4         M6
+==========  =========  =========  =========
+40          149        158        79
+70          153        169        96
+100         212        183        97
+116         164        139        95
+130         208        199        106
+160         226        234        137
+190         107        136        59
+tracks      311        250        187
+==========  =========  =========  =========
+
+Near ``allocate`` (x = 122 to 170 um) M4 carries up to 234 of its 250
+tracks, against a reserve of 5% (``route_layers.tcl``), and M2 up to 226
+of 311 against 25%. The count is of guide boxes, one a net and layer
+where it crosses; capacity per gcell was not read from the router.
 
 What did not run
 ================
