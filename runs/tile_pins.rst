@@ -225,3 +225,9 @@ the record group failed because ``runs/signoff.csv`` holds no row for
 iq_tile-shift (``run once with --record, and commit it``). Its figures:
 9.64 mW, static IR drop 0.271% with the shift run's activity, timing as
 in func.
+
+After the landing of this record's other sections, a run of the shift
+configuration with ``--record`` (12 jobs, 57 minutes, alone on the
+machine) ended SIGNOFF OPEN iq_tile-shift: 23 groups passed, slack,
+clocks and electrical open, and wrote the configuration's first row of
+``runs/signoff.csv``.
