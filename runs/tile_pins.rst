@@ -231,3 +231,33 @@ configuration with ``--record`` (12 jobs, 57 minutes, alone on the
 machine) ended SIGNOFF OPEN iq_tile-shift: 23 groups passed, slack,
 clocks and electrical open, and wrote the configuration's first row of
 ``runs/signoff.csv``.
+
+Tool lines
+==========
+
+The router's report after the tile's route (``reports/5_2_route_drc.rpt``)
+and the route stage's summary::
+
+    violation type: Metal Spacing
+    	srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:req_all[5]
+    	bbox = (95.5670, 74.2860) - (95.5800, 74.3040) on Layer M2
+    violation type: Metal Spacing
+    	srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:clear_vec[11]
+    	bbox = (95.5800, 28.5720) - (96.1200, 28.6080) on Layer M4
+    violation type: Metal Spacing
+    	srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:free_out[0]
+    	bbox = (95.5800, 67.5120) - (96.1200, 67.5480) on Layer M4
+    [INFO FLW-0050] 3 routing violations after detailed route
+    [INFO FLW-0051] 0 nets break antenna rules after detailed route
+    [INFO FLW-0053] 21 edge ring obstructions removed from the final database
+
+The third top's first global route (``logs/5_1_grt.log``)::
+
+    [INFO FLW-0092] 202 AO221x1 cells replaced by AO222x2
+    [INFO FLW-0091] global route overflow 0
+    [INFO FLW-0083] global route, before repair: setup WNS -5562.4 ps, TNS -7243785.5 ps, hold WNS -134.9 ps
+    [INFO FLW-0083] global route, after repair: setup WNS -4118.7 ps, TNS -4569243.5 ps, hold WNS 6.4 ps
+
+The tile's recorded sign-off run::
+
+    SIGNOFF OPEN iq_tile-func (not signed off): 23 passed; open: slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

@@ -12,7 +12,8 @@ SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 The design is **not signed off**. The RTL is frozen (section below). Both
 levels have had a final database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
-columns, routes clean and passes sign-off's routing, DRC and LVS; what
+columns, routes to three markers against its own keep-out, which the
+final database drops, and passes sign-off's routing, DRC and LVS; what
 stays open in it is the loop's timing, two scan-input hold misses of 3 ps
 and less, and clock and signal slew; its recorded whole run ends SIGNOFF
 OPEN (`runs/tile_pins.rst`). The top of the
