@@ -64,12 +64,11 @@ tile-synth:
 # ----------------------------------------------------------------------------
 # Each stage reads the previous database and writes its own. Its stamp takes
 # the previous stamp, so a rebuild that gives the same inputs stops there.
-TILE_OPENROAD  = openroad -no_init -threads $(TILE_THREADS) -exit
 TILE_TOOLS    := $(shell openroad -version 2>/dev/null)
 TILE_SETUP    := $(TILE_FLOW)/setup.tcl $(TILE_SDC)
 
-# $(call tile_run,SCRIPT,LOG) runs one stage script and shows the log's end on failure.
-tile_run = $(TILE_OPENROAD) $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+# $(call tile_run,SCRIPT,LOG[,THREADS]) runs one stage script and shows the log's end on failure.
+tile_run = openroad -no_init -threads $(or $(3),$(TILE_THREADS)) -exit $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 
 .PHONY: tile-floorplan tile-gpl tile-place tile-timing tile-views tile-views-cts tile-views-floorplan tile-abstract-bad
 
@@ -115,7 +114,7 @@ tile-timing: tile-place
 # ----------------------------------------------------------------------------
 # The thread count is not part of these stamps, so that a stage finished
 # with fewer threads is not run again.
-.PHONY: tile-cts tile-grt tile-route tile-final
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final
 
 # $(call tile_stage,NAME,PREVIOUS,SCRIPT,OUTPUTS[,SETTINGS]) runs one stage after placement.
 define tile_stage
@@ -142,6 +141,19 @@ export TILE_ROUTE_END_ITER TILE_ROUTE_FROM TILE_ROUTE_SNAPSHOTS
 
 tile-route: tile-grt
 	$(call tile_stage,5_2_route,5_1_grt,$(TILE_FLOW)/route.tcl,$(TILE_BUILD)/5_2_route.odb,passes $(TILE_ROUTE_END_ITER) from $(TILE_ROUTE_FROM))
+
+# Hold, slew and clock-slew repair on the routed tile, with a route of the
+# changed nets alone. The route's parasitics are extracted in a session of
+# their own first. The stage holds to six threads, so that a top-level
+# route can run beside it on the rest of the machine.
+TILE_ECO_THREADS := 6
+
+tile-eco: tile-route
+	$(call stamp_run,$(TILE_BUILD)/5_3_eco.sha256,$(TILE_BUILD)/5_3_eco.odb $(TILE_BUILD)/5_3_eco.spef,\
+	  $(TILE_BUILD)/5_2_route.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/route_parasitics.tcl $(TILE_FLOW)/eco.tcl,\
+	  $(TILE_TOOLS),\
+	  $(call tile_run,$(TILE_FLOW)/route_parasitics.tcl,5_3_eco_parasitics,$(TILE_ECO_THREADS)) && \
+	  $(call tile_run,$(TILE_FLOW)/eco.tcl,5_3_eco,$(TILE_ECO_THREADS)))
 
 # Final database, netlist and parasitics, then the GDS and its picture.
 # KLayout finds a .lyt's LEF files from the DEF's folder, and a GDS streamed

@@ -182,7 +182,7 @@ package `rumur`).
 | `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes and refuse one with a stray M2 wire |
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
-| `make tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's tree, routing, final database and GDS, and its views from the final database |
+| `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, final database and GDS, and its views from the final database |
 | `make top-cts`, `top-route-global`, `top-route`, `top-final` | the top's tree, routing (stopped while the global route overflows), final database with its SPEF, GDS and layout picture |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation |
