@@ -145,7 +145,9 @@ tile-route: tile-grt
 # Hold, slew and clock-slew repair on the routed tile, with a route of the
 # changed nets alone. The route's parasitics are extracted in a session of
 # their own first. The stage holds to six threads, so that a top-level
-# route can run beside it on the rest of the machine.
+# route can run beside it on the rest of the machine. The final stage
+# reads the route stage's database until this stage's route ends clean:
+# it left 8 shorts at new cells' pins (runs/tile_eco.rst).
 TILE_ECO_THREADS := 6
 
 tile-eco: tile-route

@@ -61,6 +61,7 @@ top, second route          route, nine passes   n/r         n/r         n/r     
 tile, pins moved           global route         -366.9      -674.4      -2.2        0          n/r     5,661      ``tile_pins.rst``
 tile, pins moved           route, 49 passes     -395.1      -735.3      -3.0        0          3       5,661      ``tile_pins.rst``
 top, third, first route    global route         -4,118.7    -4,569.2    +6.4        0          n/r     n/r        ``tile_pins.rst``
+tile, hold and slew ECO    ECO route, 7 passes  -395.5      -734.3      +7.9        n/r        8       5,666      ``tile_eco.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``
@@ -85,6 +86,10 @@ The third attempt's tile rows after the tree are timed with the built
 tree, hold at FF and areas without taps; the routed row is the flow's own
 report on the extracted final database, with the router's markers after
 its second pass, since the route was cut short there.
+
+The ECO row gives the ECO stage's own report on its closing extraction
+(hold at FF) and the router's markers after its last pass, with the
+cell area without taps.
 
 The tile row of the pin access swap gives its global route's timing after
 that stage's repair (hold at FF) and the router's markers after two passes.
