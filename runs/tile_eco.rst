@@ -161,6 +161,21 @@ SLVT cells                       10,001, 23.9%           10,002, 23.9%
 router markers                   3, against the ring     8 M2 shorts
 ===============================  ======================  ======================
 
+Sign-off's timing and electrical groups were run alone on the ECO
+stage's database (``signoff run signoff/iq_tile.toml -D stage=5_3_eco
+--only slack,clocks,electrical -j 6``), which is no sign-off. They read
+setup -379.9 ps at SS in func (-377.2 on the route stage's final
+database in ``runs/tile_pins.rst``) and outputs -325.4 ps. The scan
+inputs' hold misses are gone, but hold at FF reads -1.9 ps on one input
+pin's path, from ``rst`` to ``u_entry/own_pending_q[9]`` D, which the
+stage timed at +9.6 ps in run 1. The port budgets count from the mean
+clock arrival at the registers, and the stage reads its constraints
+before the route's parasitics, so its input paths are timed against
+another reference register than sign-off's. One pin stays over the slew
+limit at SS (``input1180/A``, 342.5 ps), none at TT and FF, and the 240
+ports without a buffer stay as they were. The clocks group had not
+finished when this record was written.
+
 5 What failed or went unchecked
 ===============================
 
@@ -177,9 +192,12 @@ cells off such sites. Destroying every wire and routing from the guides
 is the other way, at the cost of a whole route (2 hours 48 minutes on
 this tile).
 
-The hold margin of the repair (10 ps) came out at 7.9 ps, which covers
-the 4 to 6 ps by which timing over both levels reads hold inside a tile
-worse; the leaf split's nets had no wire in the repair's timing. The
+The hold margin of the repair (10 ps) came out at 7.9 ps on the
+register paths, which covers the 4 to 6 ps by which timing over both
+levels reads hold inside a tile worse; the leaf split's nets had no wire
+in the repair's timing. The input pins' hold paths need the constraints
+read again after the route's parasitics, as the tree stage does after
+the tree, before the repair; that change was not run. The
 stubborn pass took 39.9 GB, which leaves a top-level run beside it less
 than 8 GB. Flat timing over both levels, the shift configuration and
 the views were not run.

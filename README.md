@@ -55,7 +55,7 @@ first global route of commit cde0202 and its second of cae3f80).
 | Two loads and two ALU ops a cycle | 4 a cycle | 4 | bench `loadmix` |
 | Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
 | Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile; -377.2 ps (outputs -326.8 ps) on the tile rebuilt on the moved pins | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
-| Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile; -3.0 ps on two scan inputs, tile on the moved pins; +7.9 ps on the ECO stage's database, not yet the final tile | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
+| Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile; -3.0 ps on two scan inputs, tile on the moved pins; +7.9 ps on the register paths of the ECO stage's database, where sign-off's slack group reads -1.9 ps on the rst input, not yet the final tile | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
 | Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair) | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
@@ -129,10 +129,12 @@ Open, each with its figure in `signoff/pending`:
   keep-out, and passes sign-off's routing, DRC and LVS
   (`runs/tile_pins.rst`); two shift paths miss hold at FF by 3.0 and
   0.04 ps, and 9 clock pins and 30 signal pins exceed their slew limits.
-  The ECO stage (`make tile-eco`, `runs/tile_eco.rst`) mends hold
-  (+7.9 ps at FF), the clock slew and all but one signal pin on its own
-  database, but its route of the 110 changed nets ends with 8 M2 shorts
-  at new cells' pins, so the final stage does not read it yet. The
+  The ECO stage (`make tile-eco`, `runs/tile_eco.rst`) mends the scan
+  inputs' hold (+7.9 ps at FF in its own timing), the clock slew and all
+  but one signal pin on its own database, where sign-off's slack group
+  reads -1.9 ps of hold on the `rst` input; its route of the 110 changed
+  nets ends with 8 M2 shorts at new cells' pins, so the final stage does
+  not read it yet. The
   committed tile flow no longer rebuilds the final tiles of
   `runs/tile_final.rst` and `runs/top_ring.rst` exactly.
 - The top's first full pass (`runs/top_final.rst`): its global route
