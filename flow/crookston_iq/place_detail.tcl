@@ -19,6 +19,61 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Buffers outside their pins' box
+# The timing-driven placer's buffers join no fence, so it pushed those of
+# the write bus out of the fenced north strip and its row-free crossing
+# into the west and east strips and the spine beside row 0, and the route
+# ran each bit there and back (runs/top_band.rst). A buffer that stands
+# more than a micron outside the box of its driver and loads is set at the
+# nearest point of that box, and legalisation takes it from there. Chains
+# of such buffers settle in a few rounds.
+proc joined_box {inst} {
+  set xs {}
+  set ys {}
+  foreach {pin wanted} {A output Y input} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      if {$wanted eq "output" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  if {![llength $xs]} { return {} }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc clamp {value low high} { return [expr {min(max($value, $low), $high)}] }
+
+set slack_distance $dbu
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [joined_box $inst]
+    if {![llength $box]} continue
+    lassign $box x_low y_low x_high y_high
+    lassign [$inst getLocation] x y
+    set x_centre [expr {$x + [$master getWidth] / 2}]
+    set y_centre [expr {$y + [$master getHeight] / 2}]
+    set x_new [clamp $x_centre $x_low $x_high]
+    set y_new [clamp $y_centre $y_low $y_high]
+    if {abs($x_new - $x_centre) + abs($y_new - $y_centre) <= $slack_distance} continue
+    $inst setLocation [expr {$x_new - [$master getWidth] / 2}] [expr {$y_new - [$master getHeight] / 2}]
+    incr moved
+  }
+  utl::info FLW 64 "round $round: $moved buffers set back into their pins' box"
+  if {!$moved} break
+}
+
 # Tiles' kill and clear pins
 # Each kill and clear bit drives the top's own registers in all three strips
 # and the eight tiles' pins. The timing-driven placement has buffered each
@@ -92,7 +147,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns
 global_connect
 
 # Legal placement
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 optimize_mirroring
 check_placement -verbose
 

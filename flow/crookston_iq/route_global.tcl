@@ -83,7 +83,7 @@ set repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REP
 if {$repair} {
   repair_design
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $repair_displacement
   global_route -end_incremental -congestion_report_file build/crookston_iq/reports/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
@@ -91,7 +91,7 @@ if {$repair} {
     -skip_last_gasp -skip_crit_vt_swap
   repair_timing -hold -hold_margin 5 -max_buffer_percent 8
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $repair_displacement
   global_route -end_incremental -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt
   global_connect
   estimate_parasitics -global_routing
