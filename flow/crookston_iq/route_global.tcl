@@ -81,8 +81,16 @@ estimate_parasitics -global_routing
 summary $report "global route, before repair"
 set repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR) ne "0"}]
 if {$repair} {
-  repair_design
+  # Slew and capacitance are repaired on the placement's wire estimate.
+  # On the route's own parasitics every repeater reran the whole global
+  # route (ensureWireParasitic, updateDirtyRoutes, FastRouteCore::run in
+  # a stack sample), and repair_design had not ended after 1 h 45 min on
+  # the third top nor after 35 min on run C (runs/top_band.rst). The
+  # router must be watching before repair adds nets: started after it,
+  # the legaliser's move of a new buffer crashed it (addDirtyNet).
   global_route -start_incremental
+  estimate_parasitics -placement
+  repair_design
   detailed_placement -max_displacement $repair_displacement
   global_route -end_incremental -congestion_report_file build/crookston_iq/reports/congestion_repair_design.rpt
 
