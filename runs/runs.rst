@@ -61,6 +61,9 @@ top, second route          route, nine passes   n/r         n/r         n/r     
 tile, pins moved           global route         -366.9      -674.4      -2.2        0          n/r     5,661      ``tile_pins.rst``
 tile, pins moved           route, 49 passes     -395.1      -735.3      -3.0        0          3       5,661      ``tile_pins.rst``
 top, third, first route    global route         -4,118.7    -4,569.2    +6.4        0          n/r     n/r        ``tile_pins.rst``
+top 4, allocate wide       global route         -4,165.1    -6,083.0    -188.3      323        n/r     n/r        ``top_band.rst``
+top 4, buffers virtual     global route         n/r         n/r         n/r         n/r        n/r     n/r        ``top_band.rst``
+top 4, buffers boxed       global route         -2,955.2    -4,747.9    -327.0      0          n/r     n/r        ``top_band.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``
@@ -105,3 +108,7 @@ tile's own tree, whose data arcs differ, so their WNS is not the tree's
 alone. At FF their hold is +9.6 and +9.8 ps, in capture -176.4 and +6.9 ps,
 and their hold buffers are 8.36% and 7.31% of the top's cell area. The global routes after the tree are timed on their own
 parasitics without repair, since they did not converge.
+
+The fourth top's rows give each global route's own timing before repair
+at SS, since none of their repairs had ended when the record was written;
+the third top's row above is after repair.

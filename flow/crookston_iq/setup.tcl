@@ -63,7 +63,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Legalisation after repair
 # Repair buffers a long net at points along its tree, some of them over a
-# tile, up to 48 um from the nearest row. The legaliser's default reach of
-# 27 um left one such buffer unplaced (DPL-0036), so it may move a cell by
-# up to 60 um after repair.
+# tile. The legaliser's default reach of 27 um left one such buffer
+# unplaced (DPL-0036), so it may move a cell by up to 60 um after repair.
 set repair_displacement {60 60}

@@ -59,7 +59,7 @@ first global route of commit cde0202 and its second of cae3f80).
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows; 3 after 49 passes with the pins kept out of the strap columns, all against the ring's own obstructions, and none in sign-off's routing group on the final database, which holds no obstruction | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
-| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
+| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair); 0 on the fourth, built on the tile's final views with the placer's write-bus buffers set back into their pins' box (setup -2,955.2 ps before repair, which had not ended) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/top_band.rst` |
 | Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there | `runs/top_final.rst`, `runs/top_ring.rst` |
 | Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
@@ -147,8 +147,16 @@ Open, each with its figure in `signoff/pending`:
   The global route now holds the design to the cells' slew limit before
   repair; its run with that limit was stopped unfinished after 1 hour 45
   minutes of repair, which reroutes the detoured nets for every repeater
-  (`runs/tile_pins.rst`). The detours' cause in the band north of row 0
-  is the next step. The top has no detailed route of this pass.
+  (`runs/tile_pins.rst`). The detours came from the timing-driven
+  placer's own buffers, which join no fence and were pushed out of the
+  fenced north strip into the strips and the spine beside row 0. Set back
+  into the box of the pins they join, they drive 1,076 of row 0's 1,256
+  write-bus pins from the north strip (790 before), and the fourth top's
+  route ended without overflow, at -2,955.2 ps before repair
+  (`runs/top_band.rst`). Repair after the route is slow on the top: on
+  the route's own parasitics every repeater reruns the global route, and
+  the incremental route after repair on the placement's estimate had not
+  ended after 55 minutes. The top has no detailed route of this pass.
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
