@@ -80,6 +80,12 @@ C       buffers into their pins' box    0          30          -2,955.2
 
 Setup is the global route's own estimate before repair, at SS. Run C's
 route took 25 min 39 s (run A's 50 min 41 s) and laid 897,449 um of wire.
+Its placement, drawn from the scratch copy of the route, is
+``runs/pictures/crookston_iq_route_global_top4.png``: no cell stands in the
+crossing, and a few buffers stand at row 0's west corner. Run A's
+placement congestion route is drawn in
+``runs/pictures/crookston_iq_congestion_top4a.png``, with the overflow
+beside row 0's loop pins and over the tiles' spine edges.
 
 The crossing itself is still short of tracks. Guides of run C, written by
 the same route in a scratch session (same demand, 1,431,963, and no
