@@ -206,8 +206,27 @@ Track assignment then took every net of the tile (253,523 vertical and
 30% of its first pass, so the trial was stopped after 20 minutes. The
 counts read as every net being routed again over its existing wires,
 not only the 36 that had lost theirs; this was not confirmed, and the
-cause was not found. No ECO stage is in
-the flow, and the tile's two hold misses stand.
+cause was not found then.
+
+A later session wrote the ECO as a stage (``make tile-eco``,
+``flow/iq_tile/eco.tcl``) and found two causes in scratch sessions. The
+routed database holds the global route's guides on every net (563,071 on
+42,846 nets), and the router assigns tracks to every net that has guides;
+with guides kept only on the nets routed again, track assignment took
+828 vertical and 664 horizontal wires. Extraction rewrites the wires of
+every net (2,825,688 wire entries fell to 527,994 in a scratch session),
+so the stage extracts in a session of its own
+(``flow/iq_tile/route_parasitics.tcl``) before it edits and routes. Its
+first run (hold last, ``repair_design`` alone, 49 cells, 92 nets) ended
+with hold +7.6 ps at FF and no clock pin over 60 ps at TT, but 12 pins
+over the slew limit and 4 router markers after 64 passes (86 minutes).
+Its second (repeaters on the long nets that repair leaves, a free site
+on both sides of each new cell, 58 cells, 110 nets) stood at 8 markers
+from its sixth pass to its sixteenth, where it was stopped at 36.7 GB; routing the nets
+around each marker again in a round of their own ended at 51 markers.
+A run that stops the route after pass 6 had not ended at the landing.
+The final stage still reads ``5_2_route.odb``, so the tile's two hold
+misses, its slew and its clock slew stand.
 
 Recorded sign-off run
 =====================

@@ -126,10 +126,10 @@ router's incremental mode started first. A first try started it after
 router (``Signal 11`` in ``grt::GlobalRouter::addDirtyNet``). With the
 order fixed, ``repair_design`` found 222 slew violations and inserted 392
 buffers in 222 nets within a minute, and the legaliser moved cells by 0.4
-um on average; the incremental route that follows had not ended after 55
-minutes, in ``FastRouteCore::mazeRouteMSMD`` under
-``GlobalRouter::endIncremental`` in stack samples, when this record was
-written.
+um on average; the incremental route that follows was still in
+``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``
+in stack samples after 55 minutes, and was stopped after about 2 h 40
+min without an end.
 
 What did not run
 ================

@@ -126,8 +126,10 @@ Open, each with its figure in `signoff/pending`:
   strap columns routed to three markers, all against the ring's own
   keep-out, and passes sign-off's routing, DRC and LVS
   (`runs/tile_pins.rst`); two shift paths miss hold at FF by 3.0 and
-  0.04 ps, for which no hold ECO on the routed database has been written,
-  and 9 clock pins and 30 signal pins exceed their slew limits. The
+  0.04 ps, and 9 clock pins and 30 signal pins exceed their slew limits.
+  An ECO stage on the routed database (`make tile-eco`) mends all three in
+  its timing, but its route of the changed nets has not ended without
+  markers, so the final stage does not read it yet (`runs/tile_pins.rst`). The
   committed tile flow no longer rebuilds the final tiles of
   `runs/tile_final.rst` and `runs/top_ring.rst` exactly.
 - The top's first full pass (`runs/top_final.rst`): its global route
@@ -155,8 +157,8 @@ Open, each with its figure in `signoff/pending`:
   route ended without overflow, at -2,955.2 ps before repair
   (`runs/top_band.rst`). Repair after the route is slow on the top: on
   the route's own parasitics every repeater reruns the global route, and
-  the incremental route after repair on the placement's estimate had not
-  ended after 55 minutes. The top has no detailed route of this pass.
+  the incremental route after repair on the placement's estimate was
+  stopped unfinished after about 2 h 40 min. The top has no detailed route of this pass.
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
