@@ -146,8 +146,9 @@ tile-route: tile-grt
 # changed nets alone. The route's parasitics are extracted in a session of
 # their own first. The stage holds to six threads, so that a top-level
 # route can run beside it on the rest of the machine. The final stage
-# reads the route stage's database until this stage's route ends clean:
-# it left 8 shorts at new cells' pins (runs/tile_eco.rst).
+# reads this stage's database since its route ended clean, once the nets
+# crossing new cells' pins were routed again with the changed nets
+# (runs/tile_eco.rst).
 TILE_ECO_THREADS := 6
 
 tile-eco: tile-route
@@ -169,8 +170,8 @@ TILE_MERGE := klayout -zz -rd design_name=iq_tile -rd in_def=$(TILE_BUILD)/6_fin
   -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
   -rd tech_file=$(TILE_LYT) -rd out_file=$(TILE_BUILD)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
 
-tile-final: tile-route
-	$(call tile_stage,6_final,5_2_route,$(TILE_FLOW)/final.tcl,\
+tile-final: tile-eco
+	$(call tile_stage,6_final,5_3_eco,$(TILE_FLOW)/final.tcl,\
 	  $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef)
 	$(call stamp_run,$(TILE_BUILD)/6_gds.sha256,$(TILE_BUILD)/6_final.gds $(TILE_BUILD)/reports/iq_tile_route.png,\
 	  $(TILE_BUILD)/6_final.sha256 $(TILE_PLATFORM)/KLayout/asap7.lyt flow/picture.py,\

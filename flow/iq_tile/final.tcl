@@ -3,7 +3,7 @@
 # ============================================================================
 
 set build $::env(TILE_BUILD)
-set tile_input $build/5_2_route.odb
+set tile_input $build/5_3_eco.odb
 set tile_corners {SS FF}
 set ::clock_tree_built 1
 source flow/iq_tile/setup.tcl
@@ -53,6 +53,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
+# Port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again on the extracted wires.
+read_sdc $tile_sdc
 
 # ----------------------------------------------------------------------------
 # Reports
