@@ -377,14 +377,15 @@ utl::info FLW 64 "$kept routed nets keep their wires"
 # The router's first three passes leave every net that keeps its wires
 # alone, so a marker on such a net stands to the end. Two kinds show on
 # this database. The route stage ended with three markers between wires
-# and the edge ring's obstructions, which the guides above already kept
-# the new nets clear of; the obstructions go now, as the final stage drops
-# them anyway, and the abstract's script refuses any wire in the ring
-# outside a pin's lane. The tree's root nets carry a double-spacing rule, and read
+# and the edge ring's obstructions, the router's keep-out for the top and
+# no layout. The obstructions stay for this route, since without them run
+# 5 laid a new M2 wire in the ring outside every pin's lane, which the
+# abstract's script refused; markers between a kept net and an
+# obstruction are counted apart below, and the obstructions go after the
+# route, as the final stage drops them anyway. The tree's root nets carry a double-spacing rule, and read
 # back from the database their pin vias beside the rails show 76 markers
 # under it that the route stage did not report. The rule is taken off the
 # root nets that keep their wires for this route and put back after it.
-foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 set rules [dict create]
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
@@ -403,13 +404,26 @@ detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 6
 
 dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
 
+# A marker counts apart only where its sources are obstructions and one
+# net that kept its wires. The router writes the report, empty or not.
 set violations 0
+set ring_markers 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
-  set violations [regexp -all {violation type:} [read $file]]
+  set text [read $file]
   close $file
+  set violations [regexp -all {violation type:} $text]
+  foreach {-> sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    set nets [regexp -all -inline {net:(\S+)} $sources]
+    if {[string match "*obstruction:*" $sources] && [llength $nets] == 2 && ![dict exists $rerouted [lindex $nets 1]]} {
+      incr ring_markers
+    }
+  }
+} else {
+  utl::error FLW 71 "the ECO route wrote no marker report $drc_report"
 }
-utl::info FLW 65 "$violations routing violations after the ECO route"
+foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+utl::info FLW 65 "$violations routing violations after the ECO route, $ring_markers of them between a kept net and the edge ring's obstructions"
 set antennas [check_antennas -report_file $build/reports/5_3_eco_antennas.txt]
 utl::info FLW 66 "$antennas nets break antenna rules after the ECO route"
 if {![design_is_routed -verbose]} { utl::error FLW 67 "the tile has unrouted nets after the ECO route" }
