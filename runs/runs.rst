@@ -65,6 +65,9 @@ tile, hold and slew ECO    ECO route, 7 passes  -395.5      -734.3      +7.9    
 top 4, allocate wide       global route         -4,165.1    -6,083.0    -188.3      323        n/r     n/r        ``top_band.rst``
 top 4, buffers virtual     global route         n/r         n/r         n/r         n/r        n/r     n/r        ``top_band.rst``
 top 4, buffers boxed       global route         -2,955.2    -4,747.9    -327.0      0          n/r     n/r        ``top_band.rst``
+tile rebuilt, ECO run 5    ECO route, 7 passes  -380.3      -695.3      +0.6        n/r        0       5,666      ``tile_eco.rst``
+tile rebuilt, ECO run 6    final, from the ECO  -380.5      -695.7      +0.4        n/r        5       5,666      ``tile_eco.rst``
+top 5, tree-stage views    global route         -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``
@@ -117,3 +120,10 @@ parasitics without repair, since they did not converge.
 The fourth top's rows give each global route's own timing before repair
 at SS, since none of their repairs had ended when the record was written;
 the third top's row above is after repair.
+
+The rows of the rebuilt tile give the ECO stage's own report (run 5) and
+the final stage's report on run 6's database (hold at FF); their DRC
+column is the ECO route's markers, which for run 6 are all against the
+edge ring's obstructions, which the final database does not hold. The
+fifth top's row is its global route's timing before repair, with the
+tile's tree-stage views.

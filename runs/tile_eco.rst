@@ -11,10 +11,11 @@ runs. Every run was made on a copy of that tile's route in
 ``build/iq_tile``, on 6 threads, beside a top-level run on 8.
 
 On its own database the stage mends hold (+7.9 ps at FF), the clock
-slew (no pin over 60 ps) and all but one of the slew misses. Its route
-ends with 8 router markers, all shorts, so the final stage still reads
-the route stage's database, and the tile's whole sign-off figures stay
-those of ``runs/tile_pins.rst``.
+slew (no pin over 60 ps) and all but one of the slew misses. Run 4's route
+ended with 8 router markers, all shorts at new cells' pins under existing
+M2 wires. Runs 5 and 6 (section 6) route those crossing nets again too:
+run 6's route ends with no marker outside the edge ring's keep-out, and
+the final stage now reads the ECO stage's database.
 
 1 Stage
 =======
@@ -201,3 +202,83 @@ the tree, before the repair; that change was not run. The
 stubborn pass took 39.9 GB, which leaves a top-level run beside it less
 than 8 GB. Flat timing over both levels, the shift configuration and
 the views were not run.
+
+6 Runs 5 and 6: crossing nets routed again
+==========================================
+
+The machine was new at the start of the session, so the tile was rebuilt
+from synthesis with the committed flow (``make tile-views``, 8 threads):
+synthesis 97 s, placement 217 s, tree 382 s, global route 221 s, detailed
+route 3,143 s with 3 markers (all against the ring's obstructions, as in
+``runs/tile_pins.rst``), final stage 71 s. Its final report reads the same
+figures as the final tile of ``runs/tile_pins.rst`` (-395.1 ps setup at SS,
+-3.0 ps hold at FF, 41,758 cells, 5,660.6 um2).
+
+Two changes went into the stage (``flow/iq_tile/eco.tcl``):
+
+- After the legaliser has placed the new and resized cells, every net
+  whose existing M2 wire or V1 or V2 via crosses one of their pins (the
+  pin's access point widened by one M2 pitch, over the cell's height) is
+  routed again with the changed nets, from the guides it keeps. Each of
+  run 4's 8 shorts stood at such a crossing.
+- The constraints are read again after each read of parasitics, since the
+  port budgets count from the mean clock arrival at the registers. On the
+  route's parasitics the stage's opening report then reads -379.4 ps setup
+  at SS, against -395.1 ps with the constraints read before them and
+  -377.2 ps in sign-off's slack group on the same route
+  (``runs/tile_pins.rst``).
+
+Run 5 (6 threads, 1,211 s) found 147 crossing nets, 7 of them clock nets,
+and routed 264 nets in all; its route counted 3,374, 155, 60, 21, 20, 20
+and 0 markers after its 7 passes. It had removed the ring's obstructions
+before its route, as run 4 did, and one new M2 wire went into the edge
+ring outside every pin's lane. The abstract's script refused it in
+``make tile-views``::
+
+    tile_abstract: M2 shape (12.667, 95.616) - (12.839, 95.634) in the ring outside every pin's lane
+    tile_abstract: shapes in the ring outside the pins' lanes: 1
+
+Run 6 keeps the obstructions through the route and removes them after it,
+and counts apart the markers between a kept net and an obstruction
+(1,202 s, 62 cells new or resized, 264 nets routed). Its route counted
+162, 68, 26, 25, 25 and 5 markers after its last passes::
+
+    [INFO FLW-0070] 147 nets whose wires cross a changed cell's pins are routed again too, 7 of them clock nets
+    [INFO FLW-0062] 264 nets to route again
+    [INFO FLW-0065] 5 routing violations after the ECO route, 3 of them between a kept net and the edge ring's obstructions
+    [INFO FLW-0066] 0 nets break antenna rules after the ECO route
+
+All 5 are spacing between a wire and the ring's obstructions: the route
+stage's own three (``req_all[5]`` on M2, ``clear_vec[11]`` and
+``free_out[0]`` on M4 at the east edge) and two on M4 of the new hold
+buffer net ``net21049`` at the west edge (x = 0.54 to 0.61 um). None is
+between two shapes of the layout, and the final database holds no
+obstruction. The abstract's script passed the final database of run 6.
+
+===============================  ======================  ======================
+Item (stage's own reports)       Route (5_2_route)       ECO, run 6
+===============================  ======================  ======================
+setup WNS at SS (ps)             -379.4                  -380.3
+setup WNS at FF (ps)             -130.0                  -110.2
+setup TNS (ns)                   -695.3                  -695.3
+hold WNS at FF (ps)              -3.0                    +0.6
+hold WNS at TT (ps)              +7.2                    +6.9
+pins over 320 ps, SS/TT/FF       30 / 11 / 10            1 / 0 / 0
+clock pins over 60 ps at TT      9, worst 69.6           0
+cells                            41,758                  41,818
+cell area (um2)                  5,660.6                 5,666.0
+hold buffers                     660, 0.85% of area      698, 0.90% of area
+router markers                   3, against the ring     5, against the ring
+===============================  ======================  ======================
+
+The route column is the stage's opening report on the route's
+extraction with the constraints read after it. Hold at FF came out at +0.6 ps against the repair's 10 ps
+margin: with the constraints read on the routed clock, the input paths'
+hold is timed as sign-off times it, and the margin that timing over both
+levels asks of the tile (4 to 6 ps, ``signoff help closing``) is not
+left on them. The final stage on run 6's database (``make tile-final``,
+94 s) reads -380.5 ps setup at SS, -110.2 ps at FF, hold +16.2 ps at SS
+and +0.4 ps at FF, 41,818 cells, 5,666.0 um2, 63.1% with taps, 23.9%
+SLVT and 698 hold buffers (0.90% of the area). ``make tile-views`` wrote
+the abstract and the three corners' models from it, one corner a session
+(307 s).

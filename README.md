@@ -17,8 +17,10 @@ final database drops, and passes sign-off's routing, DRC and LVS; what
 stays open in it is the loop's timing, two scan-input hold misses of 3 ps
 and less, and clock and signal slew; its recorded whole run ends SIGNOFF
 OPEN (`runs/tile_pins.rst`). An ECO stage on its route mends the hold and
-slew misses but ends with 8 router shorts, so it is not yet in the final
-tile (`runs/tile_eco.rst`). The top of the
+slew misses; since it routes again the nets whose wires cross its new
+cells' pins, its route ends with no marker outside the edge ring's
+keep-out, and the final tile is now built on it (`runs/tile_eco.rst`,
+section 6). The top of the
 first full pass (`runs/top_final.rst`) was routed on a global route that
 overflowed, its detailed route was stopped after two passes, and it had no
 repair after global route, so it fails timing by nanoseconds and fails
@@ -130,11 +132,13 @@ Open, each with its figure in `signoff/pending`:
   (`runs/tile_pins.rst`); two shift paths miss hold at FF by 3.0 and
   0.04 ps, and 9 clock pins and 30 signal pins exceed their slew limits.
   The ECO stage (`make tile-eco`, `runs/tile_eco.rst`) mends the scan
-  inputs' hold (+7.9 ps at FF in its own timing), the clock slew and all
-  but one signal pin on its own database, where sign-off's slack group
-  reads -1.9 ps of hold on the `rst` input; its route of the 110 changed
-  nets ends with 8 M2 shorts at new cells' pins, so the final stage does
-  not read it yet. The
+  inputs' hold, the clock slew and all but one signal pin. Its fourth run
+  ended with 8 M2 shorts at new cells' pins; it now also routes again the
+  147 nets whose wires cross those pins and reads its constraints again
+  on the route's parasitics, and its sixth run ends with 5 markers, all
+  between a wire and the edge ring's keep-out, which the final database
+  does not hold. The final stage reads it: hold +0.4 ps at FF and
+  -380.5 ps setup at SS in its own report (section 6 of that record). The
   committed tile flow no longer rebuilds the final tiles of
   `runs/tile_final.rst` and `runs/top_ring.rst` exactly.
 - The top's first full pass (`runs/top_final.rst`): its global route
@@ -160,10 +164,13 @@ Open, each with its figure in `signoff/pending`:
   into the box of the pins they join, they drive 1,076 of row 0's 1,256
   write-bus pins from the north strip (790 before), and the fourth top's
   route ended without overflow, at -2,955.2 ps before repair
-  (`runs/top_band.rst`). Repair after the route is slow on the top: on
-  the route's own parasitics every repeater reruns the global route, and
-  the incremental route after repair on the placement's estimate was
-  stopped unfinished after about 2 h 40 min. The top has no detailed route of this pass.
+  (`runs/top_band.rst`). Repair after the route was slow on the top
+  because the repair's incremental routes ran with congestion forbidden,
+  which makes the router reroute every net across an overflowing gcell
+  after each update; they now allow it, and a full route of the repaired
+  netlist follows where congestion is left (`runs/top_repair.rst`). The
+  fifth top, on the rebuilt tile's tree-stage views, overflows by 48 after
+  its global route, and has no detailed route.
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
