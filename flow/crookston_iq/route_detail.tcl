@@ -20,6 +20,12 @@ set limit 0
 if {[info exists ::env(TOP_ROUTE_OVERFLOW_LIMIT)] && $::env(TOP_ROUTE_OVERFLOW_LIMIT) ne ""} {
   set limit $::env(TOP_ROUTE_OVERFLOW_LIMIT)
 }
+# Where the repairs left congested gcells, the global route stage routed
+# the repaired netlist again from the start, and that route is judged.
+if {[regexp -line {^overflow_rerouted (\d+)$} $global -> rerouted]} {
+  set overflow $rerouted
+  set after_repair 0
+}
 if {$overflow > $limit || $after_repair != 0} {
   error "route_detail: the global route overflows ($overflow, and $after_repair congested gcells after repair); fix the floorplan before detailed routing"
 }

@@ -88,20 +88,69 @@ if {$repair} {
   # the third top nor after 35 min on run C (runs/top_band.rst). The
   # router must be watching before repair adds nets: started after it,
   # the legaliser's move of a new buffer crashed it (addDirtyNet).
-  global_route -start_incremental
+  #
+  # Every call of global_route sets the router's congestion mode afresh
+  # from its own flags, and an incremental call without -allow_congestion
+  # turns on the router's rip-up loop for overflow: each reroute of dirty
+  # nets that left one overflowing gcell went on to reroute every net
+  # crossing the congested gcells, up to thirty times over. On the fourth
+  # top's near-full spine that loop ran for about 2 h 40 min after 392
+  # repair buffers (runs/top_band.rst). The incremental calls therefore
+  # carry -allow_congestion, so that only the dirty nets are routed; any
+  # overflow that they leave is counted below and cleared by one full
+  # route of the repaired netlist.
+  global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
   repair_design
   detailed_placement -max_displacement $repair_displacement
-  global_route -end_incremental -congestion_report_file build/crookston_iq/reports/congestion_repair_design.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file build/crookston_iq/reports/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 0 -max_passes 20 \
     -skip_last_gasp -skip_crit_vt_swap
   repair_timing -hold -hold_margin 5 -max_buffer_percent 8
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   detailed_placement -max_displacement $repair_displacement
-  global_route -end_incremental -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt
+  file delete build/crookston_iq/reports/congestion_repair_timing.rpt
+  tee -variable incremental_log {
+    global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+      -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt
+  }
   global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Overflow after repair
+# ----------------------------------------------------------------------------
+# An incremental route prints no congestion table. Its report lists every
+# congested gcell of the grid, so the last one tells what the repairs
+# left. Where they left any, the repaired netlist is routed once more from
+# the start, with the same thirty rounds, and that route's table is the
+# one that the detailed route stage judges.
+set after_repair 0
+set rerouted ""
+if {$repair} {
+  # The router writes no report where nothing is congested; then its log
+  # must not warn of overflow either (GRT-0115), or the stage stops.
+  set file build/crookston_iq/reports/congestion_repair_timing.rpt
+  if {[file exists $file]} {
+    set stream [open $file]
+    set after_repair [regexp -all {bbox\s*=} [read $stream]]
+    close $stream
+  } elseif {[regexp {GRT-0115|finished with overflow} $incremental_log]} {
+    utl::error FLW 95 "the repair's incremental route warns of overflow but wrote no congestion report"
+  }
+  utl::info FLW 93 "$after_repair congested gcells after the incremental routes of the repair"
+  if {$after_repair > 0} {
+    tee -variable reroute_log {
+      global_route -congestion_report_file build/crookston_iq/reports/congestion_reroute.rpt \
+        -congestion_iterations 30 -allow_congestion -verbose
+    }
+    set reroute_rows [congestion_rows $reroute_log]
+    set rerouted [lindex [lsearch -inline -index 0 $reroute_rows Total] 6]
+    utl::info FLW 94 "full route of the repaired netlist: overflow $rerouted"
+  }
   estimate_parasitics -global_routing
   summary $report "global route, after repair"
 }
@@ -109,17 +158,9 @@ if {$repair} {
 # ----------------------------------------------------------------------------
 # Overflow by layer
 # ----------------------------------------------------------------------------
-# An incremental route prints no congestion table, so its congested gcells
-# are counted from its report. The detailed route stage reads the last two
-# lines.
-set after_repair 0
-foreach name {congestion_repair_design congestion_repair_timing} {
-  set file build/crookston_iq/reports/$name.rpt
-  if {![file exists $file]} continue
-  set stream [open $file]
-  incr after_repair [regexp -all {bbox\s*=} [read $stream]]
-  close $stream
-}
+# The first route's table, its overflow, the congested gcells after the
+# repairs' incremental routes and, where they left any, the overflow of the
+# full route that followed. The detailed route stage reads the last lines.
 set stream [open build/crookston_iq/reports/route_global.txt w]
 puts $stream [format "%-6s %10s %10s %8s %8s %8s %10s" layer resource demand usage "max H" "max V" overflow]
 foreach row $rows {
@@ -128,6 +169,7 @@ foreach row $rows {
 }
 puts $stream "\noverflow $overflow"
 puts $stream "congested_after_repair $after_repair"
+if {$rerouted ne ""} { puts $stream "overflow_rerouted $rerouted" }
 close $stream
 
 write_guides build/crookston_iq/5_1_grt.guide
