@@ -10,8 +10,13 @@ close $stream
 if {![regexp -line {^overflow (\d+)$} $global -> overflow]} {
   error "route_detail: no overflow line in reports/route_global.txt"
 }
-if {![regexp -line {^congested_after_repair (\d+)$} $global -> after_repair]} {
-  error "route_detail: no congested_after_repair line in reports/route_global.txt"
+# Where the repairs left congestion, the global route stage routed the
+# repaired netlist again from the start, and that route is judged.
+if {[regexp -line {^overflow_rerouted (\d+)$} $global -> rerouted]} {
+  set overflow $rerouted
+  set after_repair 0
+} elseif {![regexp -line {^congested_after_repair (\d+)$} $global -> after_repair]} {
+  error "route_detail: no congested_after_repair count in reports/route_global.txt"
 }
 # TOP_ROUTE_OVERFLOW_LIMIT lets a first full pass start the router on a
 # route whose overflow is at most that figure, for a complete picture of
@@ -19,12 +24,6 @@ if {![regexp -line {^congested_after_repair (\d+)$} $global -> after_repair]} {
 set limit 0
 if {[info exists ::env(TOP_ROUTE_OVERFLOW_LIMIT)] && $::env(TOP_ROUTE_OVERFLOW_LIMIT) ne ""} {
   set limit $::env(TOP_ROUTE_OVERFLOW_LIMIT)
-}
-# Where the repairs left congested gcells, the global route stage routed
-# the repaired netlist again from the start, and that route is judged.
-if {[regexp -line {^overflow_rerouted (\d+)$} $global -> rerouted]} {
-  set overflow $rerouted
-  set after_repair 0
 }
 if {$overflow > $limit || $after_repair != 0} {
   error "route_detail: the global route overflows ($overflow, and $after_repair congested gcells after repair); fix the floorplan before detailed routing"

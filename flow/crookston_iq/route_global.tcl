@@ -131,18 +131,23 @@ if {$repair} {
 set after_repair 0
 set rerouted ""
 if {$repair} {
-  # The router writes no report where nothing is congested; then its log
-  # must not warn of overflow either (GRT-0115), or the stage stops.
+  # The incremental route writes no report, congested or not: on the fifth
+  # top it warned of congestion (GRT-0115) and left no file. A report is
+  # counted where one exists; a warning without one is congestion of
+  # unknown extent, and a log with neither is taken as clean.
   set file build/crookston_iq/reports/congestion_repair_timing.rpt
   if {[file exists $file]} {
     set stream [open $file]
     set after_repair [regexp -all {bbox\s*=} [read $stream]]
     close $stream
-  } elseif {[regexp {GRT-0115|finished with overflow} $incremental_log]} {
-    utl::error FLW 95 "the repair's incremental route warns of overflow but wrote no congestion report"
+    utl::info FLW 93 "$after_repair congested gcells after the incremental routes of the repair"
+  } elseif {[regexp {GRT-0115|finished with (overflow|congestion)} $incremental_log]} {
+    set after_repair unreported
+    utl::info FLW 95 "the repair's incremental route warns of congestion and reports no gcells"
+  } else {
+    utl::info FLW 93 "0 congested gcells after the incremental routes of the repair (no warning, no report)"
   }
-  utl::info FLW 93 "$after_repair congested gcells after the incremental routes of the repair"
-  if {$after_repair > 0} {
+  if {$after_repair ne "0"} {
     tee -variable reroute_log {
       global_route -congestion_report_file build/crookston_iq/reports/congestion_reroute.rpt \
         -congestion_iterations 30 -allow_congestion -verbose
