@@ -1,0 +1,117 @@
+==============================================================
+Run record: the router's congestion mode in the top's repair
+==============================================================
+
+The fourth top's repair after global route (``runs/top_band.rst``) had
+not ended after about 2 h 40 min, in the router's maze routing under
+``global_route -end_incremental``, and its earlier form had spent more
+than 1 h 45 min in ``repair_design`` rerouting the whole design for each
+repeater. This record gives the cause, the change to
+``flow/crookston_iq/route_global.tcl``, and the fifth top, whose repair
+and incremental routes ran to their end.
+
+Cause
+=====
+
+The ``global_route`` command sets the router's congestion mode afresh on
+every call from its own flags (read with ``info body global_route`` in the
+installed OpenROAD 26Q2)::
+
+    set allow_congestion [info exists flags(-allow_congestion)]
+    grt::set_allow_congestion $allow_congestion
+    ...
+    } elseif { $start_incremental } {
+      grt::start_incremental
+
+The stage's first route carried ``-allow_congestion``, but its
+``-start_incremental`` and ``-end_incremental`` calls did not, so every
+incremental update of the repair ran with congestion forbidden. In that
+mode the router's incremental update, on finding any overflow after
+routing the dirty nets, goes on to reroute the nets that cross the
+congested gcells, round after round (the ``updateDirtyRoutes`` function of
+OpenROAD's global router, read in its public source). On the top's nearly
+full spine each repeater or moved cell left some overflow, and each update
+became a reroute of a large part of the design: the stack samples of
+``runs/top_band.rst`` (``updateDirtyRoutes``, ``FastRouteCore::run``,
+``mazeRouteMSMD``) show the same. The command also resets
+``-congestion_iterations`` to 50 on each call that does not give it.
+
+Change
+======
+
+Both incremental calls now carry ``-allow_congestion``, and the closing
+ones ``-congestion_iterations 30``, so that only the dirty nets are
+routed. The incremental route writes no congestion report, congested or
+not, so a congestion warning (``GRT-0115``) after the repair's last
+incremental route now leads to one full route of the repaired netlist
+with the same thirty rounds, and ``route_detail.tcl`` judges that route's
+overflow (``overflow_rerouted`` in ``reports/route_global.txt``). A
+report, where one exists, is counted; a log with neither report nor
+warning is taken as clean. The stage's first form of this check stopped
+on the missing report (``FLW-0095``), which is how the missing report
+was found.
+
+Fifth top
+=========
+
+The machine was new, so the tile was rebuilt first (``runs/tile_eco.rst``,
+section 6) and the top built from synthesis on that tile's tree-stage
+views (``make tile-views-cts``: the projected abstract and the SS and FF
+models of the tile's ``4_cts.odb``), 7 threads, beside the tile's route
+and ECO::
+
+    make top-route-global TILE_VIEWS= TILE_LEF=.../views_cts/iq_tile.lef \
+      TILE_LIB=.../views_cts/iq_tile_ss.lib TILE_TREE_LIB=.../views_cts/iq_tile_ss.lib TOP_THREADS=7
+
+Stage times: synthesis 47 s, floorplan stages 50 s, global placement
+84 s, placement 34 s, tree 83 s and its three hold stages 94 s. The tree
+gave clk 512.0 ps mean after the builder and 519.2 ps after balance, with
+the tiles' pins at 293.7 to 319.3 ps and 515.4 to 541.1 ps over both
+levels (``reports/cts.txt``), as in the earlier tops.
+
+The first global route ended after its 30 rounds (``GRT-0303`` 19 min
+22 s) with 48 overflow (M5 20, M7 14, M6 7, M3 4, M4 2, M2 1) and
+909,155 um of wire; the fourth top, on the tile's final abstract, had
+reached 0. Timing on the route's parasitics before repair read -2,916.3 ps
+setup and -326.9 ps hold (fourth top: -2,955.2 and -327.0). The repair
+then ran to its end::
+
+    [INFO RSZ-0034] Found 223 slew violations.
+    [INFO RSZ-0038] Inserted 416 buffers in 223 nets.
+    [INFO RSZ-0094] Found 7074 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 1 out of 7074 (0.00%) violating endpoints...
+          0* | ... | -4204.855 | ... | u_tile_6/wr_vec_in[110]
+       final | ... | -4115.173 | ... | u_tile_6/wr_vec_in[110]
+    [INFO RSZ-0046] Found 710 endpoints with hold violations.
+       final |  1 | 14 | 0 | +0.4% | -291.333 | -31453.521 | u_dispatch.alloc_uop[394]$_SDFF_PP0_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [ERROR FLW-0095] the repair's incremental route warns of overflow but wrote no congestion report
+
+The slew repair on the placement's estimate, its legalisation (average
+move 0.4 um, largest 33.8 um) and its incremental route, the setup and
+hold repair on the route's parasitics and their incremental route all
+ended; in the fourth top the first of these incremental routes alone had
+run 2 h 40 min without ending. The wall time of this first run's repair
+was not kept: its log was overwritten by the second run before the
+times were read, and the machine was shared with the tile's route and
+ECO at the time. Setup repair read -4,204.9 ps after the
+slew repair's buffers and reached -4,115.2 ps: with ``-repair_tns 0`` it
+works on the worst endpoint alone, the write bus into ``u_tile_6``. Hold
+repair inserted 14 buffers and left -291.3 ps (710 endpoints at the
+start), with setup missed on nearly every path that hold repair could
+lengthen.
+
+The run was made again with the changed check (same commit of the
+flow otherwise, same threads). Its first route repeated the first run's
+figures exactly (48 overflow, 909,155 um). Its later figures are given in
+the section below when the run ends.
+
+What was not done
+=================
+
+No detailed route of the fifth top was started: its global route
+overflows. The run used the tile's tree-stage views, not the final
+views of the rebuilt tile, so its clock balance counts the placed
+tile's latency. Which difference between the two abstracts gave 48
+overflow here and 0 in the fourth top was not read.
