@@ -282,3 +282,15 @@ and +0.4 ps at FF, 41,818 cells, 5,666.0 um2, 63.1% with taps, 23.9%
 SLVT and 698 hold buffers (0.90% of the area). ``make tile-views`` wrote
 the abstract and the three corners' models from it, one corner a session
 (307 s).
+
+Sign-off on run 6's final database: whole runs in func and in shift
+(``signoff run signoff/iq_tile.toml --record``, and with ``-D
+activity=shift``, 6 jobs each, side by side, about 30 minutes each)
+ended SIGNOFF FAIL with 23 groups passed, routing, DRC and LVS among
+them. Hold passed at every corner and mode, and the clocks group found
+no item under its pending row (clock-pin slew at TT passes), so it failed
+on that row alone, which has been removed. Open: setup -380.4 ps at SS in
+func (``wr_entry_in[18]`` to a payload clock gate's enable, 2,626 of
+5,350 endpoints), outputs -325.6 ps at SS in every mode, one pin over
+the slew limit at SS (``input1180/A``, 342.7 ps) and the 240 ports
+without a buffer. The runs' figures are in ``runs/signoff.csv``.
