@@ -103,9 +103,21 @@ start), with setup missed on nearly every path that hold repair could
 lengthen.
 
 The run was made again with the changed check (same commit of the
-flow otherwise, same threads). Its first route repeated the first run's
-figures exactly (48 overflow, 909,155 um). Its later figures are given in
-the section below when the run ends.
+flow otherwise, same threads), beside the tile's two sign-off runs. Its
+first route repeated the first run's figures exactly (48 overflow,
+909,155 um, ``GRT-0303`` 19 min 45 s), and its slew repair ended at
+about 17:19. The incremental route after it was in
+``FastRouteCore::mazeRouteMSMD`` under ``updateDirtyRoutes`` and
+``findRouting`` (one call, not the rip-up loop) in a stack sample at
+17:33, and had ended by 17:41, so it took between 11 and 22 minutes.
+The setup and hold repair then repeated the first run's figures, and the
+incremental route after them had not ended at 18:55, when the session's
+records were written; the full route that follows it and the timing
+after repair were not reached. Each incremental route still negotiates
+its dirty nets for all 30 rounds against an overflow that they cannot
+clear, since the first route left 48 of its own; fewer rounds for the
+incremental routes, with the full route after them doing the
+negotiation, is the next change to try.
 
 What was not done
 =================
