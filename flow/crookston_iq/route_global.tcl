@@ -123,11 +123,10 @@ if {$repair} {
 # ----------------------------------------------------------------------------
 # Overflow after repair
 # ----------------------------------------------------------------------------
-# An incremental route prints no congestion table. Its report lists every
-# congested gcell of the grid, so the last one tells what the repairs
-# left. Where they left any, the repaired netlist is routed once more from
-# the start, with the same thirty rounds, and that route's table is the
-# one that the detailed route stage judges.
+# An incremental route prints no congestion table. Where the repairs'
+# last incremental route left congestion, the repaired netlist is routed
+# once more from the start, with the same thirty rounds, and that route's
+# table is the one that the detailed route stage judges.
 set after_repair 0
 set rerouted ""
 if {$repair} {
