@@ -294,3 +294,7 @@ func (``wr_entry_in[18]`` to a payload clock gate's enable, 2,626 of
 5,350 endpoints), outputs -325.6 ps at SS in every mode, one pin over
 the slew limit at SS (``input1180/A``, 342.7 ps) and the 240 ports
 without a buffer. The runs' figures are in ``runs/signoff.csv``.
+
+The layout picture of run 6's final tile is
+``runs/pictures/iq_tile_route_eco.png``, written by ``make tile-final``
+(``flow/picture.py``).
