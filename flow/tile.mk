@@ -146,9 +146,10 @@ tile-route: tile-grt
 # changed nets alone. The route's parasitics are extracted in a session of
 # their own first. The stage holds to six threads, so that a top-level
 # route can run beside it on the rest of the machine. The final stage
-# reads this stage's database since its route ended clean, once the nets
-# crossing new cells' pins were routed again with the changed nets
-# (runs/tile_eco.rst).
+# reads this stage's database, whose route (run 6) ends with markers only
+# against the edge ring's keep-out, which the final database does not
+# hold, once the nets crossing new cells' pins are routed again with the
+# changed nets (runs/tile_eco.rst, section 6).
 TILE_ECO_THREADS := 6
 
 tile-eco: tile-route
