@@ -99,24 +99,41 @@ if {$repair} {
   # carry -allow_congestion, so that only the dirty nets are routed; any
   # overflow that they leave is counted below and cleared by one full
   # route of the repaired netlist.
+  #
+  # The incremental calls get $incremental_rounds rounds of congestion
+  # repair, not the first route's thirty. On the fifth top the first route
+  # left 48 overflow of its own, which the dirty nets alone cannot clear,
+  # so each incremental route negotiated for all thirty rounds: the first
+  # took 11 to 22 minutes and the second had not ended after more than an
+  # hour (runs/top_repair.rst). The full route below does the negotiation
+  # wherever the incremental routes leave congestion.
+  set incremental_rounds 2
+  proc stage_time {what} {
+    utl::info FLW 96 "$what at [clock format [clock seconds] -format %H:%M:%S]"
+  }
+  stage_time "repair_design starts"
   global_route -start_incremental -allow_congestion
   estimate_parasitics -placement
   repair_design
   detailed_placement -max_displacement $repair_displacement
-  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file build/crookston_iq/reports/congestion_repair_design.rpt
+  stage_time "incremental route after repair_design starts"
+  global_route -end_incremental -allow_congestion -congestion_iterations $incremental_rounds
+  stage_time "incremental route after repair_design ends"
 
   estimate_parasitics -global_routing
+  stage_time "timing repair starts"
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 0 -max_passes 20 \
     -skip_last_gasp -skip_crit_vt_swap
   repair_timing -hold -hold_margin 5 -max_buffer_percent 8
   global_route -start_incremental -allow_congestion
   detailed_placement -max_displacement $repair_displacement
   file delete build/crookston_iq/reports/congestion_repair_timing.rpt
+  stage_time "incremental route after timing repair starts"
   tee -variable incremental_log {
-    global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    global_route -end_incremental -allow_congestion -congestion_iterations $incremental_rounds \
       -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt
   }
+  stage_time "incremental route after timing repair ends"
   global_connect
 }
 
@@ -147,6 +164,7 @@ if {$repair} {
     utl::info FLW 93 "0 congested gcells after the incremental routes of the repair (no warning, no report)"
   }
   if {$after_repair ne "0"} {
+    stage_time "full route of the repaired netlist starts"
     tee -variable reroute_log {
       global_route -congestion_report_file build/crookston_iq/reports/congestion_reroute.rpt \
         -congestion_iterations 30 -allow_congestion -verbose
@@ -154,6 +172,7 @@ if {$repair} {
     set reroute_rows [congestion_rows $reroute_log]
     set rerouted [lindex [lsearch -inline -index 0 $reroute_rows Total] 6]
     utl::info FLW 94 "full route of the repaired netlist: overflow $rerouted"
+    stage_time "full route of the repaired netlist ends"
   }
   estimate_parasitics -global_routing
   summary $report "global route, after repair"
