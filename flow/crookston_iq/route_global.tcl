@@ -38,8 +38,9 @@ tee -variable route_log {
 }
 
 # The last congestion table that a route printed, one row a layer and a
-# total. A log without one stops the stage rather than passing as clean.
-proc congestion_rows {text} {
+# total. A log without one stops the stage rather than passing as clean,
+# unless the caller asks for the rows of a log that may hold none.
+proc congestion_rows {text {required 1}} {
   set rows {}
   foreach line [split $text \n] {
     if {[regexp {^\s*Layer\s+Resource\s+Demand} $line]} { set rows {} }
@@ -48,7 +49,7 @@ proc congestion_rows {text} {
       lappend rows [list $layer $resource $demand $usage $horizontal $vertical $overflow]
     }
   }
-  if {[lsearch -index 0 $rows Total] < 0} { utl::error FLW 90 "no congestion table in the global route's log" }
+  if {[lsearch -index 0 $rows Total] < 0 && $required} { utl::error FLW 90 "no congestion table in the global route's log" }
   return $rows
 }
 set rows [congestion_rows $route_log]
@@ -131,7 +132,7 @@ if {$repair} {
   stage_time "incremental route after timing repair starts"
   tee -variable incremental_log {
     global_route -end_incremental -allow_congestion -congestion_iterations $incremental_rounds \
-      -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt
+      -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt -verbose
   }
   stage_time "incremental route after timing repair ends"
   global_connect
@@ -140,7 +141,7 @@ if {$repair} {
 # ----------------------------------------------------------------------------
 # Overflow after repair
 # ----------------------------------------------------------------------------
-# An incremental route prints no congestion table. Where the repairs'
+# An incremental route writes no congestion report. Where the repairs'
 # last incremental route left congestion, the repaired netlist is routed
 # once more from the start, with the same thirty rounds, and that route's
 # table is the one that the detailed route stage judges.
@@ -149,14 +150,25 @@ set rerouted ""
 if {$repair} {
   # The incremental route writes no report, congested or not: on the fifth
   # top it warned of congestion (GRT-0115) and left no file. A report is
-  # counted where one exists; a warning without one is congestion of
-  # unknown extent, and a log with neither is taken as clean.
+  # counted where one exists. The last incremental route runs with
+  # -verbose, so that it may print the router's congestion table; where it
+  # does, the table's total overflow is taken. A warning with neither is
+  # congestion of unknown extent, and a log with none of the three is taken
+  # as clean, since the router's warning is then the only signal left.
   set file build/crookston_iq/reports/congestion_repair_timing.rpt
+  set incremental_table ""
+  set incremental_rows [congestion_rows $incremental_log 0]
+  if {[lsearch -index 0 $incremental_rows Total] >= 0} {
+    set incremental_table [lindex [lsearch -inline -index 0 $incremental_rows Total] 6]
+  }
   if {[file exists $file]} {
     set stream [open $file]
     set after_repair [regexp -all {bbox\s*=} [read $stream]]
     close $stream
     utl::info FLW 93 "$after_repair congested gcells after the incremental routes of the repair"
+  } elseif {$incremental_table ne ""} {
+    set after_repair $incremental_table
+    utl::info FLW 93 "overflow $after_repair in the table of the repair's last incremental route"
   } elseif {[regexp {GRT-0115|finished with (overflow|congestion)} $incremental_log]} {
     set after_repair unreported
     utl::info FLW 95 "the repair's incremental route warns of congestion and reports no gcells"
