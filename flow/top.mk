@@ -251,8 +251,19 @@ TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 TOP_CELL_LEFS := $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_CELL_GDS  := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+#
+# TOP_ROUTE_THREADS sets the detailed router's threads alone, so that it
+# can take the cores that the single-threaded global route and repair
+# leave idle without a rebuild of the stages before it. The router's
+# result follows its thread count, which is part of the stage's stamp.
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+
 top-route: top-route-global
-	$(call top_late_stage,5_2_route,5_1_grt,$(TOP_FLOW)/route_detail.tcl,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_detail.txt)
+	$(call stamp_run,$(TOP_BUILD)/5_2_route.sha256,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_detail.txt,\
+	  $(TOP_BUILD)/5_1_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TILE_TREE_LIB_FF) $(TOP_CLOCKS) $(TOP_FLOW)/route_detail.tcl,\
+	  $(TOP_ROUTE_THREADS) $(TOP_TOOLS),\
+	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/route_detail.tcl \
+	    > $(TOP_BUILD)/logs/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_2_route.log; exit 1; })
 	@cat $(TOP_BUILD)/reports/route_detail.txt
 
 # The DEF is given by its real path, because KLayout finds the LEFs named in
