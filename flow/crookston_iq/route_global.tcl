@@ -67,14 +67,8 @@ utl::info FLW 91 "global route overflow $overflow"
 # TOP_ROUTE_REPAIR=0 leaves the repair out, for a route that must reach
 # the detailed router sooner; its record then says so.
 #
-# The tiles' timing views carry no slew limit on their pins, so repair saw
-# none of the slews on the write bus into row 0, whose nets the router had
-# detoured to up to fifteen times their half perimeter: the third
-# top's route read 9,066 ps at u_tile_0/wr_vec_in[129], 1,425 tile pins
-# over 320 ps and -4,118.7 ps of setup after repair. The cells' library
-# default (320 ps in the kit's Liberty) is set on the whole design, so that
-# the tiles' pins are held to it as the cells' pins are.
-set_max_transition 320 [current_design]
+# The slew limit of 320 ps on the whole design, tile pins included, is set
+# by setup.tcl for every stage.
 
 set report build/crookston_iq/reports/timing_route_global.txt
 file delete $report

@@ -44,6 +44,20 @@ if {[info commands ::sta::sta_warn_plain] eq ""} {
 }
 read_sdc $top_sdc
 
+# Slew limit on the tiles' pins
+# The tiles' timing views carry no slew limit on their pins, so repair saw
+# none of the slews on the write bus into row 0, whose nets the router had
+# detoured to up to fifteen times their half perimeter: the third top's
+# route read 9,066 ps at u_tile_0/wr_vec_in[129], 1,425 tile pins over
+# 320 ps and -4,118.7 ps of setup after repair (runs/tile_pins.rst). The
+# cells' library default (320 ps in the kit's Liberty) is set on the whole
+# design, so that the tiles' pins are held to it as the cells' pins are.
+# It was first set in the global route stage alone, whose repair on the
+# placement's wire estimate then found 223 slew violations in the fifth
+# top (runs/top_repair.rst) that the placement's own repair had not been
+# asked to mend; it now holds from the placement on.
+set_max_transition 320 [current_design]
+
 # Parasitics
 # The platform gives M8 and M9 no resistance, so the extraction rules'
 # values are set. Clock wires are estimated on M5 rather than at the platform's
