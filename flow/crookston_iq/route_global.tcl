@@ -96,12 +96,12 @@ if {$repair} {
   # route of the repaired netlist.
   #
   # The incremental calls get $incremental_rounds rounds of congestion
-  # repair, not the first route's thirty. On the fifth top the first route
-  # left 48 overflow of its own, which the dirty nets alone cannot clear,
-  # so each incremental route negotiated for all thirty rounds: the first
-  # took 11 to 22 minutes and the second had not ended after more than an
-  # hour (runs/top_repair.rst). The full route below does the negotiation
-  # wherever the incremental routes leave congestion.
+  # repair, not the first route's thirty. On the fifth top the first
+  # incremental route took 11 to 22 minutes with thirty rounds and 17 min
+  # with two (runs/top_repair.rst), so the rounds are not its cost; two
+  # stack samples of that route were in the maze router (mazeRouteMSMD,
+  # and its setupHeap clearing memory). The full route below does the negotiation wherever the
+  # incremental routes leave congestion.
   set incremental_rounds 2
   proc stage_time {what} {
     utl::info FLW 96 "$what at [clock format [clock seconds] -format %H:%M:%S]"
@@ -116,11 +116,23 @@ if {$repair} {
   stage_time "incremental route after repair_design ends"
 
   estimate_parasitics -global_routing
-  stage_time "timing repair starts"
+  stage_time "setup repair starts"
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -repair_tns 0 -max_passes 20 \
     -skip_last_gasp -skip_crit_vt_swap
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 8
+
+  # Hold is repaired on the placement's wire estimate, as slew is. On the
+  # route's parasitics each hold buffer updated the whole global route
+  # before the next (RepairHold::makeHoldDelay, updateParasitics,
+  # updateDirtyRoutes, FastRouteCore::run over the whole grid, in stack
+  # samples of the sixth top), and hold repair had not ended 20 minutes
+  # after it started. Hold paths are short and local, where the two
+  # estimates differ least, and the margin of 5 ps stays. The router
+  # watches from before the repair, so that the new buffers' nets and the
+  # legaliser's moves are routed by the incremental route that follows.
+  estimate_parasitics -placement
   global_route -start_incremental -allow_congestion
+  stage_time "hold repair starts"
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 8
   detailed_placement -max_displacement $repair_displacement
   file delete build/crookston_iq/reports/congestion_repair_timing.rpt
   stage_time "incremental route after timing repair starts"
