@@ -14,7 +14,10 @@ set top_sdc   $::env(TOP_SDC)
 set out       [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat"}]
 set tiles     8
 
-if {[info commands set_thread_count] ne ""} { set_thread_count $::env(TOP_THREADS) }
+# The stand-alone timer has set_thread_count only in its sta namespace, so
+# it is called there. A test for the global command left every run on one
+# thread.
+sta::set_thread_count $::env(TOP_THREADS)
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -45,36 +48,52 @@ read_spef $top_spef
 set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
 if {$propagated} { set ::clock_tree_built 1 }
 read_sdc $top_sdc
-if {$propagated} { set_propagated_clock [all_clocks] }
+
+# The SDC's clock arrival measure has already propagated every clock.
+# Setting a clock propagated again makes the timer recompute every delay.
+if {$propagated} {
+  foreach clock [all_clocks] {
+    if {![$clock is_propagated]} { set_propagated_clock $clock }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Path classes
 # ----------------------------------------------------------------------------
-# Registers whose instance name, at any level, matches the pattern
-set all_flops [dict create]
-foreach cell [all_registers -cells] { dict set all_flops [get_full_name $cell] 1 }
+# Registers whose instance name, at any level, matches the pattern. The
+# timer returns the same handle for an instance from every query, so the
+# handles are compared rather than the full names.
+set all_flops [all_registers -cells]
+set is_flop [dict create]
+foreach cell $all_flops { dict set is_flop $cell 1 }
 
 proc registers {pattern} {
-  global all_flops
+  global is_flop
   set registers {}
   foreach cell [get_cells -hierarchical -quiet $pattern] {
-    if {[dict exists $all_flops [get_full_name $cell]]} { lappend registers $cell }
+    if {[dict exists $is_flop $cell]} { lappend registers $cell }
   }
   if {![llength $registers]} { error "no register matches $pattern" }
   return $registers
 }
 
+# Pins of the given cells with the given library pin name
 proc pins_of {cells name} {
-  set pins {}
-  foreach pin [get_pins -of_objects $cells] {
-    if {[get_property $pin lib_pin_name] eq $name} { lappend pins $pin }
-  }
+  set pins [get_pins -quiet -of_objects $cells -filter "lib_pin_name == $name"]
+  if {![llength $pins]} { error "no $name pin on the registers" }
   return $pins
+}
+
+# Pins or ports that match the pattern, of which there must be some
+proc matching {kind pattern} {
+  set objects [get_$kind -quiet $pattern]
+  if {![llength $objects]} { error "no $kind match $pattern" }
+  return $objects
 }
 
 set requests [registers u_select/req_out*]
 set ready    [registers u_wakeup/ready_q*]
-set top_flops [lmap cell [all_registers -cells] {
+set top_flops [lmap cell $all_flops {
   if {[string first / [get_full_name $cell]] >= 0} continue
   set cell
 }]
@@ -111,10 +130,16 @@ proc crossings {text} {
   return $lines
 }
 
+# Each class is searched once. report_checks would search it a second time
+# for the report, and every search with -from or -through propagates the
+# whole cone of its first points again.
 proc section {name title args} {
   upvar report report fields fields summary_file summary_file out out
+  set path_ends [find_timing_paths -path_delay max {*}$args]
+  set options [list -fields $fields -digits 1]
+  sta::parse_report_path_options report_checks options full 0
   sta::redirect_file_begin $out/path.txt
-  report_checks -path_delay max -fields $fields -digits 1 {*}$args
+  sta::report_path_ends $path_ends
   sta::redirect_file_end
   set file [open $out/path.txt]
   set text [read $file]
@@ -126,7 +151,7 @@ proc section {name title args} {
   puts $file $text
   close $file
   set slack ""
-  foreach path [find_timing_paths -path_delay max {*}$args] {
+  foreach path $path_ends {
     set value [get_property $path slack]
     if {$slack eq "" || $value < $slack} { set slack $value }
   }
@@ -136,20 +161,20 @@ proc section {name title args} {
 # Wakeup-select loop: a request flop in one tile, through every tile's age
 # select and grant, the hub and the broadcast, to a request flop
 section loop "Wakeup-select loop: request flop to request flop through the hub" \
-  -from [pins_of $requests CLK] -through [get_pins u_tile_*/req_all*] \
-  -through [get_pins u_tile_*/bcast_*] -to [pins_of $requests D]
+  -from [pins_of $requests CLK] -through [matching pins u_tile_*/req_all*] \
+  -through [matching pins u_tile_*/bcast_*] -to [pins_of $requests D]
 
 # Write-cycle snoop: the entry being written compares the sources on the
 # write bus against the broadcasts of its own cycle. Both legs are shown.
 section snoop_write_bus "Write-cycle snoop: top register down the write bus to a source-ready flop" \
-  -from [pins_of $top_flops CLK] -through [get_pins u_tile_*/wr_uop_in*] -to [pins_of $ready D]
+  -from [pins_of $top_flops CLK] -through [matching pins u_tile_*/wr_uop_in*] -to [pins_of $ready D]
 section snoop_broadcast "Write-cycle snoop: grant through the hub and the broadcast to a source-ready flop" \
-  -through [get_pins u_tile_*/grant_*] -through [get_pins u_tile_*/bcast_tag*] -to [pins_of $ready D]
+  -through [matching pins u_tile_*/grant_*] -through [matching pins u_tile_*/bcast_tag*] -to [pins_of $ready D]
 
 # Miss kill: the load status inputs through the east-edge decode to the
 # tiles' flops
 section kill "Miss kill: load status input to tile flops" \
-  -from [get_ports load_status_*] -through [get_pins u_tile_*/kill_vec*]
+  -from [matching ports load_status_*] -through [matching pins u_tile_*/kill_vec*]
 
 section overall "Worst setup paths overall" -group_path_count 5
 
