@@ -68,6 +68,8 @@ top 4, buffers boxed       global route         -2,955.2    -4,747.9    -327.0  
 tile rebuilt, ECO run 5    ECO route, 7 passes  -380.3      -695.3      +0.6        n/r        0       5,666      ``tile_eco.rst``
 tile rebuilt, ECO run 6    final, from the ECO  -380.5      -695.7      +0.4        n/r        5       5,666      ``tile_eco.rst``
 top 5, tree-stage views    global route         -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
+top 6, tree-stage views    hold repair, stopped -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
+flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
 first synthesis            synthesis            n/a         n/a         n/a         n/a        n/a     4,165      ``synthesis_entries.rst``

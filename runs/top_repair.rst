@@ -119,6 +119,61 @@ clear, since the first route left 48 of its own; fewer rounds for the
 incremental routes, with the full route after them doing the
 negotiation, is the next change to try.
 
+Sixth top: two rounds, and hold repair on the route
+===================================================
+
+The machine was new again. The tile was rebuilt (``make tile-views``, 8
+threads) and reproduced ``runs/tile_eco.rst`` section 6 (698 hold buffers,
+0.90% of area; route 3,883 s and ECO 1,511 s this time, beside the top).
+The sixth top was built from synthesis on a copy of that tile's tree
+stage (``make tile-views-cts``), 7 threads, with the flow of commit
+233464b: the repair's incremental routes with two congestion rounds in
+place of thirty. Its first route repeated the fifth top's figures
+exactly (``GRT-0303`` 20 min 3 s, 48 overflow, -2,916.3 ps setup and
+-326.9 ps hold before repair), as did the slew repair (223 violations,
+416 buffers). The stage's new time lines give::
+
+    [INFO FLW-0096] repair_design starts at 20:20:41
+    [INFO FLW-0096] incremental route after repair_design starts at 20:20:59
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [INFO FLW-0096] incremental route after repair_design ends at 20:37:50
+    [INFO FLW-0096] timing repair starts at 20:37:53
+         final | ... | -4115.173 | ... | u_tile_6/wr_vec_in[110]
+    [INFO RSZ-0046] Found 710 endpoints with hold violations.
+
+The incremental route took 16 min 51 s with two rounds, against 11 to 22
+minutes with thirty, so the rounds were not its cost. Two stack samples
+of it were in ``FastRouteCore::mazeRouteMSMD``, one of them in its
+``setupHeap`` clearing memory. Setup repair ended within three minutes.
+Hold repair then ran for 50 minutes without printing a second row, and
+three stack samples show why::
+
+    grt::FastRouteCore::run() / check2DEdgesUsage, getOverflow2Dmaze, updateCongestionHistory
+    grt::GlobalRouter::findRouting
+    grt::GlobalRouter::updateDirtyRoutes
+    est::EstimateParasitics::updateParasitics
+    rsz::RepairHold::makeHoldDelay
+    rsz::RepairHold::repairEndHold
+
+On the route's own parasitics, each hold buffer has the router update
+the whole route (its overflow and congestion history over every gcell)
+before the next buffer is judged, as each repeater of ``repair_design``
+did on the third top. The run was stopped at 21:29, in hold repair.
+
+Changes for the next top:
+
+- Hold repair after the global route runs on the placement's wire
+  estimate, inside the incremental route (``route_global.tcl``), as slew
+  repair already did. Setup repair stays on the route's parasitics.
+- The 320 ps slew limit on the whole design, tile pins included, is set
+  in the top's ``setup.tcl`` and so holds from placement on. It was set in
+  the global route stage alone, so the placement's repair never saw the
+  223 slews that the global route stage's repair then found on the same
+  placement estimate.
+- The repair's last incremental route runs with ``-verbose``, and its
+  congestion table, where it prints one, gives the overflow after repair.
+- ``TOP_ROUTE_THREADS`` gives the detailed router its own thread count.
+
 What was not done
 =================
 
