@@ -74,6 +74,23 @@ set report build/crookston_iq/reports/timing_route_global.txt
 file delete $report
 estimate_parasitics -global_routing
 summary $report "global route, before repair"
+
+# The worst setup and hold paths, with the clock paths spelled out, before
+# and after repair
+set paths build/crookston_iq/reports/timing_route_global_paths.txt
+file delete $paths
+proc worst_paths {file title} {
+  set stream [open $file a]
+  puts $stream "\n# $title"
+  close $stream
+  foreach delay {max min} {
+    sta::redirect_file_append_begin $file
+    report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap input_pins fanout} \
+      -digits 1 -group_path_count 2
+    sta::redirect_file_end
+  }
+}
+worst_paths $paths "global route, before repair"
 set repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR) ne "0"}]
 if {$repair} {
   # Slew and capacitance are repaired on the placement's wire estimate.
@@ -136,10 +153,11 @@ if {$repair} {
   detailed_placement -max_displacement $repair_displacement
   file delete build/crookston_iq/reports/congestion_repair_timing.rpt
   stage_time "incremental route after timing repair starts"
-  tee -variable incremental_log {
+  # tee runs its command as a list, without substitution, so the command
+  # is built here.
+  tee -variable incremental_log [list \
     global_route -end_incremental -allow_congestion -congestion_iterations $incremental_rounds \
-      -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt -verbose
-  }
+      -congestion_report_file build/crookston_iq/reports/congestion_repair_timing.rpt -verbose]
   stage_time "incremental route after timing repair ends"
   global_connect
 }
@@ -194,6 +212,7 @@ if {$repair} {
   }
   estimate_parasitics -global_routing
   summary $report "global route, after repair"
+  worst_paths $paths "global route, after repair"
 }
 
 # ----------------------------------------------------------------------------
