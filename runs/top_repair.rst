@@ -174,6 +174,84 @@ Changes for the next top:
   congestion table, where it prints one, gives the overflow after repair.
 - ``TOP_ROUTE_THREADS`` gives the detailed router its own thread count.
 
+Seventh top: on the final views, to the detailed route
+======================================================
+
+The seventh top was built from synthesis on the final views of the
+rebuilt tile (``make tile-views`` of this session, the same tile as
+``runs/tile_eco.rst`` section 6), 8 threads, with the flow of commit
+4c55567: the slew limit from placement on, and hold repair on the
+placement's estimate. Its first global route stage stopped at its last
+incremental route::
+
+    [ERROR STA-0574] -congestion_iterations '$incremental_rounds' is not a positive integer.
+
+since ``tee`` runs its command as a list without substitution. The stage
+writes no database before its end, so it was run again whole with the
+command built as a list (commit 554f938), which also reports the worst
+setup and hold paths before and after repair
+(``reports/timing_route_global_paths.txt``). Figures below are from that
+second run; its first route repeated the first run's exactly.
+
+Placement found 126 slew and 10 capacitance violations and inserted 466
+buffers, which the earlier tops left to the global route stage, and read
+-786.6 ps after its setup repair (``u_tile_7/wr_vec_in[106]``). The tree
+gave clk 501.9 ps mean after the builder and 507.0 ps after balance, the
+tiles' registers 502.6 to 534.1 ps over both levels; hold after the three
+hold stages +8.7 ps (func, FF), +10.0 ps (shift) and +8.5 ps (capture).
+
+=======================================  ===============================
+Step (stage time 2,001 s)                result
+=======================================  ===============================
+first route, 30 rounds, 15 min 20 s      overflow 13 (M5 7, M3 3, M6 2,
+                                         M7 1), 1,015,768 um, 34,802 nets
+timing on the route, before repair       setup -4,406.5 ps, hold -489.9 ps
+slew repair (placement estimate)         23 violations, 24 buffers
+                                         (fifth top: 223 and 416)
+its incremental route                    1 min 49 s (fifth top: 17 min)
+setup repair (route's parasitics)        17 s, -3,346.0 to -3,064.2 ps
+hold repair (placement estimate)         5 s, no hold violation found
+its incremental route                    10 s, overflow 10 in its table
+full route of the repaired netlist       15 min 2 s, overflow 14
+timing on the route, after repair        setup -5,015.9 ps, hold -545.6 ps
+=======================================  ===============================
+
+The repair now ends in minutes, but it does not mend what the route
+reads. Hold on the placement's estimate shows no miss where the route's
+parasitics read -489.9 ps, and the worst setup paths are in the north
+strip, where the router detours nets far beyond their pins' box. The
+worst path before repair (``u_dispatch.clear_vec_q[2]`` to
+``u_tile_7/wr_vec_in[38]``) holds two such nets::
+
+    place15780/Y  112.8 fF  ->  _17016_/A2      slew 3,558 ps, wire 1,185 ps   (pins' box 141 um)
+    _17016_/Y     114.0 fF  ->  place12323/A    slew 3,811 ps, wire 1,276 ps   (pins' box 55 um)
+
+At about 0.17 fF/um, 113 fF is some 650 um of wire for a box of 55 to
+141 um. The buffer ``place15780`` (placer's repair) stands at the east
+edge (224.9, 432.8 um) while its eleven loads stand at x = 105 to 145 um,
+driven by ``place15781`` beside it and ``wire17253`` at x = 174 um: each
+buffer lies inside the box of its own driver and loads, so the set-back
+of ``place_detail.tcl`` leaves the chain where it is. The clock's upper
+nets read the same way on the route (``clkbuf_0_..._clk_out_regs``,
+74.8 fF and 257.7 ps of wire). After repair the worst path
+(``u_allocate.wr_entry[1]`` to ``u_allocate.pick[20]``, -5,015.9 ps)
+crosses four wires of 440 to 880 ps inside ``allocate``. Slew repair
+runs on the placement's estimate, which does not see the detours, and
+on the route's parasitics each repeater reruns the router over the whole
+grid. The write bus itself passes down each column through four tiles,
+92 ps a tile on the falling edge on this route and 253 ps on the rising
+edge at the tree stage, and the tile's setup at the last tile's input is
+239 to 372 ps.
+
+The stage's picture, the cells by unit with the first route's congested
+gcells on top, is ``runs/pictures/crookston_iq_route_global_top7.png``.
+
+Since the full route of the repaired netlist ended at overflow 14, the
+detailed route stage refused it, and it was started with
+``TOP_ROUTE_OVERFLOW_LIMIT=14`` and ``TOP_ROUTE_THREADS=12``, so that
+the top reaches a final database, GDS and sign-off run in this pass; the
+timing it carries is the route's above.
+
 What was not done
 =================
 
