@@ -69,6 +69,8 @@ tile rebuilt, ECO run 5    ECO route, 7 passes  -380.3      -695.3      +0.6    
 tile rebuilt, ECO run 6    final, from the ECO  -380.5      -695.7      +0.4        n/r        5       5,666      ``tile_eco.rst``
 top 5, tree-stage views    global route         -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
 top 6, tree-stage views    hold repair, stopped -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
+top 7, final views         global route         -4,406.5    -6,836.9    -489.9      13         n/r     n/r        ``top_repair.rst``
+top 7, after repair        global route again   -5,015.9    -6,107.4    -545.6      14         n/r     n/r        ``top_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
