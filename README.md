@@ -63,7 +63,7 @@ first global route of commit cde0202 and its second of cae3f80).
 | Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows; 3 after 49 passes with the pins kept out of the strap columns, all against the ring's own obstructions, and none in sign-off's routing group on the final database, which holds no obstruction; 8 M2 shorts at new cells' pins after the ECO's route of 110 nets; 5 after ECO run 6, all against the ring's keep-out, and sign-off's routing, DRC and LVS pass on its final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
-| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair); 0 on the fourth, built on the tile's final views with the placer's write-bus buffers set back into their pins' box (setup -2,955.2 ps before repair, which had not ended); 48 on the fifth, built on the rebuilt tile's tree-stage views, whose repair and its incremental routes ran with congestion allowed and had not reached the full route after them when the session stopped | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/top_band.rst`, `runs/top_repair.rst` |
+| Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair); 0 on the fourth, built on the tile's final views with the placer's write-bus buffers set back into their pins' box (setup -2,955.2 ps before repair, which had not ended); 48 on the fifth, built on the rebuilt tile's tree-stage views, whose repair and its incremental routes ran with congestion allowed and had not reached the full route after them when the session stopped; 13 on the seventh, on the final views of the same tile, and 14 in the full route after its repair, which now ends in minutes (setup -5,015.9 ps after repair, from nets of the north strip detoured to several times their pins' box) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/top_band.rst`, `runs/top_repair.rst` |
 | Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there | `runs/top_final.rst`, `runs/top_ring.rst` |
 | Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
@@ -170,7 +170,15 @@ Open, each with its figure in `signoff/pending`:
   after each update; they now allow it, and a full route of the repaired
   netlist follows where congestion is left (`runs/top_repair.rst`). The
   fifth top, on the rebuilt tile's tree-stage views, overflows by 48 after
-  its global route, and has no detailed route.
+  its global route, and has no detailed route. In the sixth, hold repair
+  on the route's parasitics reran the router over the whole grid for each
+  buffer; slew is now repaired from placement on and hold after the
+  route on the placement's estimate, and the seventh top's repair after
+  its route took under three minutes. Its route overflows by 14 after
+  repair and reads -5,015.9 ps, since nets of the north strip are
+  detoured to several times their pins' box (113 fF for a box of 55 um,
+  over 1 ns of wire), which the placement's estimate, on which slew is
+  repaired, does not see.
 - No whole sign-off run of the top completes on this machine: sign-off's
   own process was stopped by the kernel's out-of-memory killer at 37.3 GB
   and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
@@ -180,7 +188,10 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing of the first full pass's final netlists over both levels
   ran for func at SS, TT and FF (31, 52 and 54 minutes; `runs/top_final.rst`);
   shift and capture have not completed at any corner, since a shift run
-  holds 16 to 17.5 GB and two of them left the machine 3 GB.
+  holds 16 to 17.5 GB and two of them left the machine 3 GB. The script
+  now runs on the threads it is given and searches each class once; on
+  placement netlists with propagated clocks it took 9 min 18 s against
+  17 min 39 s, with the same figures (`runs/flat_speed.rst`).
 - Clock insertion over both levels: about 510 ps against about 200 ps. The
   tile's own tree takes about 217 ps of it.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
