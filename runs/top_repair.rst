@@ -252,6 +252,32 @@ detailed route stage refused it, and it was started with
 the top reaches a final database, GDS and sign-off run in this pass; the
 timing it carries is the route's above.
 
+Seventh top: detailed route, final database and GDS
+---------------------------------------------------
+
+The router (12 threads, snapshots kept) started on the overflow of 14:
+
+=====  ==========  ======  ===========
+Pass   markers     time    peak (GB)
+=====  ==========  ======  ===========
+0      44,393      7 min   9.6
+1      29,488      7 min   10.1
+2      26,364      6 min   10.1
+3      20,084      19 min  10.1
+=====  ==========  ======  ===========
+
+After pass 3 the markers were end-of-line keep-outs (9,054), shorts
+(5,935: M2 1,941, M3 1,565, M4 1,253, M5 518), metal spacing (1,685),
+end-of-line spacing (1,883) and cut spacing (1,486). At about a quarter
+fewer markers a pass, with passes slowing, the route would not have
+converged in the session, so it was stopped after pass 3 and the pass 3
+snapshot (``drt_iter3.odb``) was copied to ``5_2_route.odb``, with a
+stamp that names the snapshot; ``make -o top-route top-final`` then made
+the final database (60 s) and the GDS merged with the tile's (28 s).
+Its layout picture (M7 and below) is
+``runs/pictures/crookston_iq_route_top7.png``: the top's M7 wiring runs
+densest over the north strip, the spine and the west strip.
+
 What was not done
 =================
 
