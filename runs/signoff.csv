@@ -1,4 +1,24 @@
 name,figure,value
+crookston_iq-func,bench_chain_interval,1
+crookston_iq-func,bench_cycles,3188
+crookston_iq-func,bench_issue_rate,4
+crookston_iq-func,bench_load_mix_issue_rate,4
+crookston_iq-func,bench_ready_issue_cycles,4
+crookston_iq-func,bench_workload_end_ns,3459.4
+crookston_iq-func,bench_workload_start_ns,123.4
+crookston_iq-func,cell_area_um2,3682.37
+crookston_iq-func,core_area_um2,107083
+crookston_iq-func,die_area_um2,107871
+crookston_iq-func,excepted_endpoints,23638
+crookston_iq-func,exceptions,21
+crookston_iq-func,hold_slack_ns,-0.689735
+crookston_iq-func,max_delays_ns,15.111
+crookston_iq-func,period_ns,1.111
+crookston_iq-func,power_mw,96.5589
+crookston_iq-func,setup_slack_ns,-5.22315
+crookston_iq-func,synth_cells,16559
+crookston_iq-func,timed_endpoints,37961
+crookston_iq-func,wire_length_um,919278
 iq_tile-func,bench_chain_interval,1
 iq_tile-func,bench_cycles,3188
 iq_tile-func,bench_issue_rate,4
