@@ -78,8 +78,9 @@ Open
 ====
 
 - The removal of clock reconvergence pessimism stays the main cost with
-  propagated clocks; on final netlists about half the old 31 minutes is
-  expected, which no run has measured yet.
+  propagated clocks. On the seventh top's final netlists func at SS took
+  8 min 12 s and 12.2 GB (``runs/top_repair.rst``); shift at SS had not
+  ended after 40 minutes.
 - read_sdc takes about 140 s with propagated clocks: the SDC's clock
   arrival measure updates timing and walks the 23,521 register clock pins
   on each call (twice in func, five times in shift and capture).

@@ -278,11 +278,81 @@ Its layout picture (M7 and below) is
 ``runs/pictures/crookston_iq_route_top7.png``: the top's M7 wiring runs
 densest over the north strip, the spine and the west strip.
 
+Seventh top: whole sign-off run
+-------------------------------
+
+The tile's two whole runs were made again on this session's final tile
+(``signoff run signoff/iq_tile.toml -j 5``, and ``-D activity=shift``),
+without ``--record`` since they judge the same database as the recorded
+runs of ``runs/tile_eco.rst`` section 6: both end SIGNOFF OPEN, 25 groups
+passed, slack and electrical open, 11.81 mW in func and 9.646 mW in shift.
+
+The top's whole run (``signoff run signoff/crookston_iq.toml -j 6
+--record``) then completed for the first time: 51 min 14 s, 14.1 GB for
+sign-off's own process and 36.7 GB for the machine at its peak, with a
+flat timing run beside it. Its verdict is SIGNOFF FAIL only through the
+pending row of ``crossings``, under which nothing failed any more (the
+row was removed after the run had started); 18 groups passed, among
+them bench, coverage, mutants, gatesim, placement, grid, power, macros,
+corners, parasitics, sdc, constrained and exceptions. The open groups:
+
+===========  =================================================================
+Group        Figure
+===========  =================================================================
+slack        setup -5,223.1 ps at SS in func (``u_allocate.wr_entry[1]`` to
+             ``u_allocate.pick[20]``, 6,232 of 11,292), -4,339.9 TT, -3,766.7
+             FF; hold -521.6 ps at SS; capture hold -689.7 ps at SS; pulse
+             width -1,265.3 ps on 11 clock pins
+routing      20,110 markers, 19,526 of them in the north strip (y > 425 um)
+drc          2,266 markers in 18 rules (M4.S.2 806, M5.S.2 456,
+             V4.S.1-2-3 297), in the north strip
+lvs          134 shorts traced, one of them VDD to VSS; no open net
+clocks       clock-pin slew 1,764.4 ps at TT on 380 of 2,161 pins; port
+             skew 360.5 ps against 55.6 in func
+electrical   slew over 320 ps on 3,138 pins at SS (4,875 ps worst); 74 pins
+             over capacitance
+ir           2.95% VDD, 2.72% VSS in func at the spine's north end
+             (limit 1.85%)
+equiv, rtl   the 16 scan inputs of tiles 0 to 3; 15 registers undecided
+levels       the tile's runs end OPEN
+===========  =================================================================
+
+The func run counted each tile at 9.646 mW, the power of the tile's
+shift run, not the 11.81 mW of its func run: sign-off took the newer of
+the tile's two runs, so the func drop is understated. The shift
+configuration's power and IR drop, run alone (``-D activity=shift
+--only power,ir``), passed: 90.99 mW, 1.39% on VDD and 1.07% on VSS, with
+each tile at its shift run's 9.646 mW.
+
+Seventh top: flat timing
+------------------------
+
+The flat timing script (commit 67e6642, ``runs/flat_speed.rst``) ran on
+both final netlists and parasitics (the tile's ``6_final`` for each copy
+and the seventh top's), propagated clocks, 4 threads, beside the
+sign-off run, with the variables of ``make flat-timing-final``. Func at
+SS took 8 min 12 s and 12.2 GB (31 minutes on the first full pass)::
+
+    loop                            -2535.1
+    snoop_write_bus                  -577.6
+    snoop_broadcast                 -2721.9
+    kill                             -999.3
+    WNS (setup)                     -5223.1
+
+Shift at SS had run 40 minutes, 30 of them in its path searches at
+15.1 GB, when the records were written; the other modes and corners
+were queued behind it.
+
 What was not done
 =================
 
-No detailed route of the fifth top was started: its global route
-overflows. The run used the tile's tree-stage views, not the final
-views of the rebuilt tile, so its clock balance counts the placed
-tile's latency. Which difference between the two abstracts gave 48
-overflow here and 0 in the fourth top was not read.
+The seventh top's detailed route was stopped after pass 3, far from
+converged, and no repair ran after it: its timing, routing, DRC and LVS
+figures measure a north strip that the router could not clear, not the
+rest of the floorplan. Only the func configuration ran whole; the shift
+configuration ran its power and IR drop alone. The north strip's
+congestion (the write bus's fan-out to both columns, ``allocate`` and
+``dispatch`` in one 28 um strip) is what the next top must change; the
+tree-stage tops (fifth and sixth) were not carried past repair, and
+which difference between the tile's tree-stage and final abstracts gave
+48 overflow there and 13 in the seventh top was not read.

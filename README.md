@@ -58,14 +58,14 @@ first global route of commit cde0202 and its second of cae3f80).
 | Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
 | Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile; -377.2 ps (outputs -326.8 ps) on the tile rebuilt on the moved pins | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
 | Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile; -3.0 ps on two scan inputs, tile on the moved pins; no hold miss at any corner or mode in the whole sign-off runs of the tile built on ECO run 6 (+0.4 ps at FF in its final stage's report) | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
-| Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair) | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
-| Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
-| Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass | `runs/flat_place_t3.rst`, `runs/top_final.rst` |
-| Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics | `runs/top_final.rst` |
+| Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair); -2,535.1 ps on the seventh top's final netlists at SS in func (route stopped after pass 3, no repair after it) | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst` |
+| Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass; -577.6 ps (write bus) and -2,721.9 ps (broadcast) on the seventh top | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst` |
+| Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass; -999.3 ps on the seventh top | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst` |
+| Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics; -5,223.1 ps in the seventh top's whole sign-off run (north strip's detoured nets; route stopped after pass 3) | `runs/top_final.rst`, `runs/top_repair.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows; 3 after 49 passes with the pins kept out of the strap columns, all against the ring's own obstructions, and none in sign-off's routing group on the final database, which holds no obstruction; 8 M2 shorts at new cells' pins after the ECO's route of 110 nets; 5 after ECO run 6, all against the ring's keep-out, and sign-off's routing, DRC and LVS pass on its final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
 | Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair); 0 on the fourth, built on the tile's final views with the placer's write-bus buffers set back into their pins' box (setup -2,955.2 ps before repair, which had not ended); 48 on the fifth, built on the rebuilt tile's tree-stage views, whose repair and its incremental routes ran with congestion allowed and had not reached the full route after them when the session stopped; 13 on the seventh, on the final views of the same tile, and 14 in the full route after its repair, which now ends in minutes (setup -5,015.9 ps after repair, from nets of the north strip detoured to several times their pins' box) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/top_band.rst`, `runs/top_repair.rst` |
-| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there | `runs/top_final.rst`, `runs/top_ring.rst` |
-| Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst` |
+| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there; 20,084 after pass 3 of the seventh top, stopped there, 19,526 of sign-off's 20,110 in the north strip | `runs/top_final.rst`, `runs/top_ring.rst`, `runs/top_repair.rst` |
+| Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps; seventh top, tiles' registers 502.6 to 534.1 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst`, `runs/top_repair.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics | `runs/top_clock.rst` run F |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
 | Cells in the top | about 13,000 (estimate) | 16,552 at synthesis, with the grant merge | `runs/flat_place_t3.rst` |
@@ -79,7 +79,7 @@ first global route of commit cde0202 and its second of cae3f80).
 | Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `runs/top_final.rst` |
 | No control output unknown after reset | none | 0 unknown of 144 samples, RTL, placed and final netlists | `runs/scan.rst`, `runs/top_final.rst` |
 | Static IR drop, tile | 0.5% | 0.36% in func, 0.16% in shift; 0.315% in func on the tile on the moved pins | `runs/ir.rst`, `runs/tile_pins.rst` |
-| Static IR drop, top | 1.85% | 3.35% VDD and 3.45% VSS in func, 2.24% and 2.34% in shift, at the north strip's east end | `runs/top_final.rst` |
+| Static IR drop, top | 1.85% | 3.35% VDD and 3.45% VSS in func, 2.24% and 2.34% in shift, at the north strip's east end; seventh top 2.95% VDD and 2.72% VSS in func (tiles counted at their shift run's power, so understated), 1.39% and 1.07% in shift, which passes | `runs/top_final.rst`, `runs/top_repair.rst` |
 
 ## RTL freeze
 
@@ -179,12 +179,11 @@ Open, each with its figure in `signoff/pending`:
   detoured to several times their pins' box (113 fF for a box of 55 um,
   over 1 ns of wire), which the placement's estimate, on which slew is
   repaired, does not see.
-- No whole sign-off run of the top completes on this machine: sign-off's
-  own process was stopped by the kernel's out-of-memory killer at 37.3 GB
-  and at 47.9 GB of the machine's 47 GB, before routing, DRC and LVS had
-  reported. This stands in `signoff/pending` as a tool item
-  (`crookston_iq:record`); the groups were run alone with `--only` in its
-  place, and their figures are in `runs/top_final.rst`.
+- The top's whole sign-off run completed on the seventh top (51 minutes,
+  14.1 GB for sign-off's own process); the first two attempts, on the
+  first full pass, were stopped by the kernel's out-of-memory killer at
+  37.3 and 47.9 GB. Its open groups are in `signoff/pending` and
+  `runs/top_repair.rst`.
 - Flat timing of the first full pass's final netlists over both levels
   ran for func at SS, TT and FF (31, 52 and 54 minutes; `runs/top_final.rst`);
   shift and capture have not completed at any corner, since a shift run
