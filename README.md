@@ -20,17 +20,15 @@ OPEN (`runs/tile_pins.rst`). An ECO stage on its route mends the hold and
 slew misses; since it routes again the nets whose wires cross its new
 cells' pins, its route ends with no marker outside the edge ring's
 keep-out, and the final tile is now built on it (`runs/tile_eco.rst`,
-section 6). The top of the
-first full pass (`runs/top_final.rst`) was routed on a global route that
-overflowed, its detailed route was stopped after two passes, and it had no
-repair after global route, so it fails timing by nanoseconds and fails
-routing, DRC, clocks, slew and IR drop; its LVS has not run, since no
-whole sign-off run of the top completed (memory). The third top, rebuilt
-on the new tile's views, reached a global route without overflow, but the
-router cleared it by detouring 140 nets of the write bus into row 0 to up
-to fifteen times their half perimeter, and repair did not see their slews, since
-the tile's views carry no slew limit; it has no detailed route yet
-(`runs/tile_pins.rst`). The wakeup-select loop, the write-cycle snoop and
+section 6). The latest top, the seventh (`runs/top_repair.rst`), was
+built on that tile's final views: its global route overflows by 13 (14
+after repair), its detailed route was stopped after four passes with
+20,084 markers, nearly all in the north strip, where the router detours
+nets to several times their pins' box, and its final database and GDS
+stand on that route. Its whole sign-off run completed, the first of the
+top to do so: it fails timing by up to 5.2 ns and fails routing, DRC,
+LVS (134 shorts), clocks, slew and IR drop in func, while its shift IR
+drop passes. The wakeup-select loop, the write-cycle snoop and
 the miss kill miss the clock after three timing attempts.
 
 ## Targets and results
