@@ -312,14 +312,19 @@ clocks       clock-pin slew 1,764.4 ps at TT on 380 of 2,161 pins; port
 electrical   slew over 320 ps on 3,138 pins at SS (4,875 ps worst); 74 pins
              over capacitance
 ir           2.95% VDD, 2.72% VSS in func at the spine's north end
-             (limit 1.85%)
+             (limit 1.85%); 2.99% and 2.73% with the tiles' func power
 equiv, rtl   the 16 scan inputs of tiles 0 to 3; 15 registers undecided
 levels       the tile's runs end OPEN
 ===========  =================================================================
 
 The func run counted each tile at 9.646 mW, the power of the tile's
 shift run, not the 11.81 mW of its func run: sign-off took the newer of
-the tile's two runs, so the func drop is understated. The shift
+the tile's two runs. The tile's ``[[macro]]`` entry now names the tile's
+run of the same configuration (``report =
+"build/signoff/iq_tile-$activity/report.json"``), and the func power and
+IR drop were run again alone with it (``--only power,ir``): each tile at
+11.81 mW, 113.85 mW in all (96.56 in the whole run), and 2.99% on VDD and
+2.73% on VSS, at the same place. The shift
 configuration's power and IR drop, run alone (``-D activity=shift
 --only power,ir``), passed: 90.99 mW, 1.39% on VDD and 1.07% on VSS, with
 each tile at its shift run's 9.646 mW.
