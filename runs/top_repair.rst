@@ -324,7 +324,12 @@ run of the same configuration (``report =
 "build/signoff/iq_tile-$activity/report.json"``), and the func power and
 IR drop were run again alone with it (``--only power,ir``): each tile at
 11.81 mW, 113.85 mW in all (96.56 in the whole run), and 2.99% on VDD and
-2.73% on VSS, at the same place. The shift
+2.73% on VSS, at the same place. The drop maps, drawn by ``flow/picture.py drop``
+from the node voltages of the two power and IR runs, are
+``runs/pictures/ir_crookston_iq_top7_VDD.png`` and ``_VSS.png`` (func)
+and ``ir_crookston_iq_top7_shift_VDD.png`` and ``_VSS.png`` (shift): the
+drop gathers in the spine, where the top's cells stand densest between
+the tiles' columns. The shift
 configuration's power and IR drop, run alone (``-D activity=shift
 --only power,ir``), passed: 90.99 mW, 1.39% on VDD and 1.07% on VSS, with
 each tile at its shift run's 9.646 mW.
