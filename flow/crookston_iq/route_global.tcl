@@ -113,12 +113,13 @@ if {$repair} {
   # route of the repaired netlist.
   #
   # The incremental calls get $incremental_rounds rounds of congestion
-  # repair, not the first route's thirty. On the fifth top the first
-  # incremental route took 11 to 22 minutes with thirty rounds and 17 min
-  # with two (runs/top_repair.rst), so the rounds are not its cost; two
-  # stack samples of that route were in the maze router (mazeRouteMSMD,
-  # and its setupHeap clearing memory). The full route below does the negotiation wherever the
-  # incremental routes leave congestion.
+  # repair, not the first route's thirty. The first incremental route took
+  # 11 to 22 minutes with thirty rounds on the fifth top and 17 min with
+  # two on the sixth, on the same route (runs/top_repair.rst), so the
+  # rounds are not its cost; two stack samples of it were in the maze
+  # router (mazeRouteMSMD, and its setupHeap clearing memory). The full
+  # route below does the negotiation wherever the incremental routes leave
+  # congestion.
   set incremental_rounds 2
   proc stage_time {what} {
     utl::info FLW 96 "$what at [clock format [clock seconds] -format %H:%M:%S]"
@@ -141,11 +142,13 @@ if {$repair} {
   # route's parasitics each hold buffer updated the whole global route
   # before the next (RepairHold::makeHoldDelay, updateParasitics,
   # updateDirtyRoutes, FastRouteCore::run over the whole grid, in stack
-  # samples of the sixth top), and hold repair had not ended 20 minutes
-  # after it started. Hold paths are short and local, where the two
-  # estimates differ least, and the margin of 5 ps stays. The router
-  # watches from before the repair, so that the new buffers' nets and the
-  # legaliser's moves are routed by the incremental route that follows.
+  # samples of the sixth top), and hold repair had not ended 50 minutes
+  # after it started. The margin of 5 ps stays. The router watches from
+  # before the repair, so that the new buffers' nets and the legaliser's
+  # moves are routed by the incremental route that follows. This is a
+  # weakness: on the seventh top the placement's estimate showed no hold
+  # miss where the route's parasitics read -489.9 ps (runs/top_repair.rst),
+  # and those misses are left to the stages after the detailed route.
   estimate_parasitics -placement
   global_route -start_incremental -allow_congestion
   stage_time "hold repair starts"
