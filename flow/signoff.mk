@@ -48,7 +48,7 @@ check-cells-bad:
 # ----------------------------------------------------------------------------
 # Drawn from the node voltages that each sign-off run's ir step leaves. A
 # missing file fails the target.
-IR_RUNS  := iq_tile iq_tile_shift crookston_iq crookston_iq_shift
+IR_RUNS  := iq_tile-func iq_tile-shift crookston_iq-func crookston_iq-shift
 IR_MAPS  := build/ir_maps
 
 ir-maps:
@@ -65,16 +65,18 @@ ir-maps:
 # ----------------------------------------------------------------------------
 # Each part runs even when an earlier one fails, so that one run shows every
 # miss. The target fails at the end if any part did. A signoff run exits 0
-# when every failure stands in signoff/pending.
+# when every failure stands in signoff/pending. Each run writes to the
+# folder of its configuration's name, where the top's configuration finds
+# the tile's run of the same activity.
 signoff:
 	@failed=""; \
 	part() { echo "==== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	part $(MAKE) tile-views; \
-	part signoff run signoff/iq_tile.toml --out $(SIGNOFF_OUT)/iq_tile; \
-	part signoff run signoff/iq_tile.toml -D activity=shift --out $(SIGNOFF_OUT)/iq_tile_shift; \
+	part signoff run signoff/iq_tile.toml --out $(SIGNOFF_OUT)/iq_tile-func; \
+	part signoff run signoff/iq_tile.toml -D activity=shift --out $(SIGNOFF_OUT)/iq_tile-shift; \
 	part $(MAKE) top-final; \
-	part signoff run signoff/crookston_iq.toml --out $(SIGNOFF_OUT)/crookston_iq; \
-	part signoff run signoff/crookston_iq.toml -D activity=shift --out $(SIGNOFF_OUT)/crookston_iq_shift; \
+	part signoff run signoff/crookston_iq.toml --out $(SIGNOFF_OUT)/crookston_iq-func; \
+	part signoff run signoff/crookston_iq.toml -D activity=shift --out $(SIGNOFF_OUT)/crookston_iq-shift; \
 	part $(MAKE) ir-maps; \
 	part $(MAKE) flat-timing-final; \
 	part env TOP_DB=$(FINAL_TOP).odb TILE_DB=$(FINAL_TILE).odb TILE_FLOORPLAN_DB=build/iq_tile/2_floorplan.odb \
