@@ -79,8 +79,10 @@ Open
 
 - The removal of clock reconvergence pessimism stays the main cost with
   propagated clocks. On the seventh top's final netlists func at SS took
-  8 min 12 s and 12.2 GB (``runs/top_repair.rst``); shift at SS had not
-  ended after 40 minutes.
+  8 min 12 s and 12.2 GB (``runs/top_repair.rst``); shift at SS was
+  stopped after 78 minutes without a result.
+- The summary file is written only when the run closes it, so a stopped
+  run shows none of the classes that it had finished.
 - read_sdc takes about 140 s with propagated clocks: the SDC's clock
   arrival measure updates timing and walks the 23,521 register clock pins
   on each call (twice in func, five times in shift and capture).

@@ -349,9 +349,10 @@ SS took 8 min 12 s and 12.2 GB (31 minutes on the first full pass)::
     kill                             -999.3
     WNS (setup)                     -5223.1
 
-Shift at SS had run 40 minutes, 30 of them in its path searches at
-15.1 GB, when the records were written; the other modes and corners
-were queued behind it.
+Shift at SS was stopped after 78 minutes, 69 of them in its path
+searches (15.1 GB), with no class reported: the summary file is written
+when the run closes it, so how far the searches had come is not known.
+Capture, and the TT and FF corners, queued behind it, were not run.
 
 What was not done
 =================
