@@ -188,7 +188,9 @@ Open, each with its figure in `signoff/pending`:
   holds 16 to 17.5 GB and two of them left the machine 3 GB. The script
   now runs on the threads it is given and searches each class once; on
   placement netlists with propagated clocks it took 9 min 18 s against
-  17 min 39 s, with the same figures (`runs/flat_speed.rst`).
+  17 min 39 s, with the same figures (`runs/flat_speed.rst`). On the
+  seventh top's final netlists func at SS took 8 minutes; shift at SS was
+  stopped after 78 minutes without a result (`runs/top_repair.rst`).
 - Clock insertion over both levels: about 510 ps against about 200 ps. The
   tile's own tree takes about 217 ps of it.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
