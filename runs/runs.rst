@@ -71,6 +71,7 @@ top 5, tree-stage views    global route         -2,916.3    -4,410.3    -326.9  
 top 6, tree-stage views    hold repair, stopped -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
 top 7, final views         global route         -4,406.5    -6,836.9    -489.9      13         n/r     n/r        ``top_repair.rst``
 top 7, after repair        global route again   -5,015.9    -6,107.4    -545.6      14         n/r     n/r        ``top_repair.rst``
+top 7, final database     route, 4 passes      -5,223.1    -6,278.0    -521.6      14         2,266   3,682      ``top_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
@@ -79,6 +80,10 @@ scan map, shift and reset  placement            n/a         n/a         n/a     
 shift run for power        tile power activity  n/a         n/a         n/a         n/a        n/a     n/a        ``bench_shift.rst``
 tile IR, func and shift    power, IR            n/a         n/a         n/a         n/a        n/a     5,600      ``ir.rst``
 =========================  ===================  ==========  ==========  ==========  =========  ======  =========  ===========================
+
+The seventh top's final row gives its whole sign-off run's figures in func at
+SS, the DRC markers of its drc group and the area of the top's own cells
+(``cell_area_um2``); its overflow is the global route's after repair.
 
 The area of the second tile attempt is its utilisation (60.3%) times its
 core of 8,527 um2, as the flow printed it; the other tile areas are the
