@@ -39,10 +39,11 @@ name = "iq_tile"
 lef  = "build/iq_tile/views/iq_tile.lef"
 gds  = "build/iq_tile/6_final.gds"
 lib  = { slow = "build/iq_tile/$tile_views/iq_tile_ss.lib", typical = "build/iq_tile/$tile_views/iq_tile_tt.lib", fast = "build/iq_tile/$tile_views/iq_tile_ff.lib" }
-# The tile's own whole run of the same configuration, for its power and
-# the levels check. Without it the top's func run took the newer of the
-# tile's two runs, the shift run, and counted each tile at 9.646 mW in
-# place of its func run's 11.81 (runs/top_repair.rst).
+# The tile's own whole run of the same configuration, for its power.
+# Without it the top's func run took the newer of the tile's two runs, the
+# shift run, and counted each tile at 9.646 mW in place of its func run's
+# 11.81 (runs/top_repair.rst). Only the power and IR checks have been run
+# with this entry; which run the levels check then reads has not been seen.
 report = "build/signoff/iq_tile-$activity/report.json"
 
 # ----------------------------------------------------------------------------
