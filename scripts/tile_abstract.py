@@ -22,6 +22,13 @@ TILE    = {"west": set(), "east": set(), "south": {"M3", "M5"}, "north": {"M3", 
 MARGIN  = {"M1": 0.027, "M2": 0.027, "M3": 0.027, "M4": 0.036, "M5": 0.036, "M6": 0.048}
 EDGE    = 1e-4
 OVERHANG = 0.02
+# End-of-line keep-out (LEF58_EOLKEEPOUT of the kit's technology LEF):
+# on M4 to M6 the keep-out beside a line's end reaches 24.25 to 32.25 nm
+# sideways, over the 24 nm gap to the next track, and 48 nm along the line
+# both ways from the end. M1 to M3 keep less than their gap sideways.
+KEEPOUT = {"M4": 0.048, "M5": 0.048, "M6": 0.048}
+KEEPOUT_SIDE = {"M4": 0.02425, "M5": 0.02425, "M6": 0.03225}
+CLEARANCE = 0.012
 RECT    = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER   = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 
@@ -126,6 +133,69 @@ def ring_parts(box, width, height, ring):
 
 
 # ----------------------------------------------------------------------------
+# Ends of the tile's own wires beside the pins' inner ends
+# ----------------------------------------------------------------------------
+# The tile's wire into each pin overlaps the pin's inner end. In the layout
+# the two are one shape, but in the abstract the wire is an obstruction, and
+# where it ends within the end-of-line keep-out of the pin on the next track
+# the top's router and sign-off read a marker against the net that lands on
+# that pin. The ninth top read 198 such markers on M5 at the north pins of
+# tiles 2 to 7, where the wires end 32 nm past the pins' inner ends; on the
+# south side they end 56 nm past them, outside the keep-out, and read none.
+# A ring shape that ends within the keep-out of a pin on a neighbouring
+# track is therefore cut back to CLEARANCE beyond it. The gap left between
+# the shape and its pin is too short for any wire or via of the top.
+def clear_pin_ends(kept, pin_shapes, width, height):
+    inner_ends = []
+    for _, layer, x1, y1, x2, y2 in pin_shapes:
+        if layer not in KEEPOUT:
+            continue
+        if y2 >= height - EDGE:
+            inner_ends.append((layer, "y", y1, x1, x2, -1))
+        elif y1 <= EDGE:
+            inner_ends.append((layer, "y", y2, x1, x2, 1))
+        elif x2 >= width - EDGE:
+            inner_ends.append((layer, "x", x1, y1, y2, -1))
+        elif x1 <= EDGE:
+            inner_ends.append((layer, "x", x2, y1, y2, 1))
+    cut = 0
+    result = []
+    for layer, x1, y1, x2, y2 in kept:
+        box = [x1, y1, x2, y2]
+        original = list(box)
+        if layer in KEEPOUT:
+            reach = KEEPOUT[layer]
+            side = KEEPOUT_SIDE[layer]
+            for pin_layer, axis, end, low, high, outward in inner_ends:
+                if pin_layer != layer:
+                    continue
+                # along: the shape's extent along the pin; across: beside it, on
+                # another track
+                a1, a2, c1, c2 = (box[1], box[3], box[0], box[2]) if axis == "y" else (box[0], box[2], box[1], box[3])
+                if c2 < low - side - EDGE or c1 > high + side + EDGE:
+                    continue
+                if c1 < high - EDGE and c2 > low + EDGE:
+                    continue
+                # The end of the shape that faces the die edge: its upper
+                # or east end on the north and east sides, its lower or
+                # west end on the south and west sides.
+                tip = a2 if outward < 0 else a1
+                if abs(tip - end) >= reach:
+                    continue
+                tip = end + outward * (reach + CLEARANCE)
+                if outward < 0:
+                    a2 = min(a2, tip)
+                else:
+                    a1 = max(a1, tip)
+                box = [c1, a1, c2, a2] if axis == "y" else [a1, c1, a2, c2]
+        if box != original:
+            cut += 1
+        if box[2] - box[0] > EDGE and box[3] - box[1] > EDGE:
+            result.append((layer, *box))
+    return result, cut
+
+
+# ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
 def main():
@@ -139,7 +209,8 @@ def main():
     text, _, width, height, start, end = read_macro(arguments.lef)
     ring = arguments.ring
     core = (ring - OVERHANG, ring - OVERHANG, width - ring + OVERHANG, height - ring + OVERHANG)
-    pin_lanes = lanes(pins(text, start), width, height, ring)
+    pin_shapes = pins(text, start)
+    pin_lanes = lanes(pin_shapes, width, height, ring)
 
     kept = []
     strays = []
@@ -165,6 +236,7 @@ def main():
         for layer, x1, y1, x2, y2 in strays[:10]:
             print(f"tile_abstract: {layer} shape ({x1}, {y1}) - ({x2}, {y2}) in the ring outside every pin's lane")
         sys.exit(f"tile_abstract: shapes in the ring outside the pins' lanes: {len(strays)}")
+    kept, cut = clear_pin_ends(kept, pin_shapes, width, height)
 
     lines = ["  OBS"]
     for layer in ROUTING:
@@ -174,7 +246,7 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write(text[:start] + "\n" + "\n".join(lines) + text[end:])
     print(f"tile_abstract: {arguments.out}: core obstructed on {len(ROUTING)} layers, "
-          f"{len(kept)} obstructions in the ring, "
+          f"{len(kept)} obstructions in the ring, {cut} cut back from a pin's end, "
           f"{sum(len(entries) for entries in pin_lanes.values())} pins")
 
 
