@@ -43,7 +43,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # TOP_ROUTE_SNAPSHOTS names a folder for the database of every pass
 # (drt_iterN.odb), so that a route stopped at a deadline leaves its last
-# pass.
+# pass. The markers are written after every pass too, for the ECO stage,
+# which routes the marked nets again.
 if {[info exists ::env(TOP_ROUTE_SNAPSHOTS)] && $::env(TOP_ROUTE_SNAPSHOTS) ne ""} {
   file mkdir $::env(TOP_ROUTE_SNAPSHOTS)
   detailed_route_debug -snapshot_dir $::env(TOP_ROUTE_SNAPSHOTS)
@@ -52,7 +53,7 @@ if {[info exists ::env(TOP_ROUTE_SNAPSHOTS)] && $::env(TOP_ROUTE_SNAPSHOTS) ne "
 tee -variable route_log {
   detailed_route -output_drc build/crookston_iq/reports/route_drc.rpt \
     -output_maze build/crookston_iq/logs/5_2_route_maze.log \
-    -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+    -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 }
 
 # The router's last count of violations
