@@ -220,10 +220,14 @@ tile-views-floorplan: tile-floorplan
 	    $(call tile_run,$(TILE_FLOW)/views.tcl,views_floorplan))
 
 # The abstract's script must pass a tile whose ring holds wires only in its
-# pins' lanes, and refuse one with a wire outside them.
+# pins' lanes, cut back the wires that end beside the inner end of the next
+# track's M5 pin, and refuse a tile with a wire outside the lanes.
 tile-abstract-bad:
 	@mkdir -p $(TILE_BUILD)/abstract_check
 	python3 scripts/tile_abstract.py --lef tests/cases/tile_abstract_lanes.lef --out $(TILE_BUILD)/abstract_check/lanes.lef
+	@grep -q "RECT  5.000 10.280 5.024 10.540 ;" $(TILE_BUILD)/abstract_check/lanes.lef && \
+	  grep -q "RECT  5.048 10.280 5.072 10.540 ;" $(TILE_BUILD)/abstract_check/lanes.lef || \
+	  { echo "tile_abstract left a wire end beside the next pin's inner end"; exit 1; }
 	@if python3 scripts/tile_abstract.py --lef tests/cases/tile_abstract_stray.lef --out $(TILE_BUILD)/abstract_check/stray.lef \
 	    > $(TILE_BUILD)/abstract_check/stray.log 2>&1; then \
 	  echo "tile_abstract passed a wire outside the pins' lanes"; exit 1; \
