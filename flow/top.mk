@@ -266,10 +266,36 @@ top-route: top-route-global
 	    > $(TOP_BUILD)/logs/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_2_route.log; exit 1; })
 	@cat $(TOP_BUILD)/reports/route_detail.txt
 
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+# Slew and setup repair at SS on the route's extracted wires, hold repair at
+# FF, then placement of the new cells and a new route of the whole netlist.
+# TOP_ECO_PASSES bounds the router: the tenth top's route held 26 to 30
+# markers from pass 21 to 24 and rose to 50 in pass 25 (runs/top_eco.rst).
+TOP_ECO_PASSES ?= 24
+
+.PHONY: top-eco
+
+top-eco: top-route
+	$(call top_late_stage,5_3_eco_setup,5_2_route,$(TOP_FLOW)/eco_setup.tcl,\
+	  $(TOP_BUILD)/5_3_eco_setup.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/5_3_eco_setup.changes,,$(TOP_FLOW)/eco_changes.tcl)
+	$(call top_late_stage,5_4_eco_hold,5_3_eco_setup,$(TOP_FLOW)/eco_hold.tcl,\
+	  $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_4_eco_hold.changes,$(TOP_FAST_ENV),$(TOP_FLOW)/eco_changes.tcl)
+	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold,$(TOP_FLOW)/eco_route.tcl,\
+	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/route_layers.tcl)
+	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
+	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl,\
+	  $(TOP_ROUTE_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\
+	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_PASSES=$(TOP_ECO_PASSES) \
+	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/eco_detail.tcl \
+	    > $(TOP_BUILD)/logs/5_5_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_5_eco.log; exit 1; })
+	@cat $(TOP_BUILD)/reports/eco_route.txt $(TOP_BUILD)/reports/eco_detail.txt
+
 # The DEF is given by its real path, because KLayout finds the LEFs named in
 # the technology file relative to the DEF's folder.
-top-final: top-route
-	$(call top_late_stage,6_final,5_2_route,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef)
+top-final: top-eco
+	$(call top_late_stage,6_final,5_5_eco,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef)
 	@test -f $(TILE_GDS) || { echo "top-final: the tile's routed GDS $(TILE_GDS) does not exist; route the tile first or give TILE_GDS"; exit 1; }
 	$(call stamp_run,$(TOP_BUILD)/6_gds.sha256,$(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/crookston_iq_route.png,\
 	  $(TOP_BUILD)/6_final.sha256 $(TILE_GDS) $(TILE_LEF) $(TOP_CELL_GDS) flow/picture.py,\
