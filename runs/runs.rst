@@ -68,18 +68,20 @@ top 4, buffers boxed       global route         -2,955.2    -4,747.9    -327.0  
 tile rebuilt, ECO run 5    ECO route, 7 passes  -380.3      -695.3      +0.6        n/r        0       5,666      ``tile_eco.rst``
 tile rebuilt, ECO run 6    final, from the ECO  -380.5      -695.7      +0.4        n/r        5       5,666      ``tile_eco.rst``
 top 5, tree-stage views    global route         -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
-top 6, tree-stage views    hold repair, stopped -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
+top 6, tree-stage views    hold repair stopped  -2,916.3    -4,410.3    -326.9      48         n/r     n/r        ``top_repair.rst``
 top 7, final views         global route         -4,406.5    -6,836.9    -489.9      13         n/r     n/r        ``top_repair.rst``
 top 7, after repair        global route again   -5,015.9    -6,107.4    -545.6      14         n/r     n/r        ``top_repair.rst``
-top 7, final database     route, 4 passes      -5,223.1    -6,278.0    -521.6      14         2,266   3,682      ``top_repair.rst``
+top 7, final database      route, 4 passes      -5,223.1    -6,278.0    -521.6      14         2,266   3,682      ``top_repair.rst``
 top 8, 36 um north strip   global route         -3,747.3    -4,483.4    -438.5      0          n/r     n/r        ``top_strip.rst``
 top 8, after repair        global route         -3,311.0    -4,314.8    -438.8      0          n/r     n/r        ``top_strip.rst``
 top 8, 30% critical nets   global route trial   -3,019.3    -4,375.6    -434.3      0          n/r     n/r        ``top_strip.rst``
 top 8, CUGR router         global route trial   n/r         n/r         n/r         4,262      n/r     n/r        ``top_strip.rst``
-top 8, final database      route, pass 16      -3,179.5    -4,324.0    -501.9      0          2       3,594      ``top_strip.rst``
+top 8, final database      route, pass 16       -3,179.5    -4,324.0    -501.9      0          2       3,594      ``top_strip.rst``
 top 9, reserve 10% and 0   global route         -1,465.0    -2,615.8    -40.4       0          n/r     n/r        ``top_strip.rst``
 top 9, after repair        global route         -1,332.7    -2,502.8    -40.4       0          n/r     n/r        ``top_strip.rst``
-top 9, final database      route, pass 16      -1,263.9    -2,384.0    -25.3       0          15      3,593      ``top_strip.rst``
+top 9, final database      route, pass 16       -1,263.9    -2,384.0    -25.3       0          15      3,593      ``top_strip.rst``
+top 10, abstract cut       route, pass 24       n/r         n/r         n/r         0          26      n/r        ``top_eco.rst``
+top 10, ECO, final         ECO route, pass 24   -1,161.4    -2,296.0    -23.1       0          23      3,723      ``top_eco.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
@@ -93,7 +95,8 @@ The seventh top's final row gives its whole sign-off run's figures in func at
 SS, the DRC markers of its drc group and the area of the top's own cells
 (``cell_area_um2``); its overflow is the global route's after repair.
 The eighth top's final row reads the same way, with the worst hold of
-all modes (capture at FF). Its CUGR row gives that router's own total
+all modes (capture at FF), and so does the tenth top's ECO row; the
+tenth top's route row gives the router's markers after pass 24. Its CUGR row gives that router's own total
 wire overflow, which is not the overflow that FastRoute reports.
 
 The area of the second tile attempt is its utilisation (60.3%) times its

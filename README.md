@@ -20,20 +20,24 @@ OPEN (`runs/tile_pins.rst`). An ECO stage on its route mends the hold and
 slew misses; since it routes again the nets whose wires cross its new
 cells' pins, its route ends with no marker outside the edge ring's
 keep-out, and the final tile is now built on it (`runs/tile_eco.rst`,
-section 6). The latest top, the ninth (`runs/top_strip.rst`), gives the
+section 6). The ninth top (`runs/top_strip.rst`) gives the
 north strip 8 um that the two channels beside the hub's gave up, within
-the same outline (the eighth top), and holds back less of each routing
-layer in the global route, which then no longer detours the spine's nets
-round the hub. Its global route ends without overflow, its detailed
-route was stopped after pass 16 at 248 markers, most of them end-of-line
-keep-outs where top wires meet the tiles' north and south pins, and its
-final database and GDS stand on that route. Its whole sign-off runs in
-func and shift completed: setup misses by 1.26 ns at SS in func (3.2 ns
-on the eighth top, 5.2 ns on the seventh), shift and capture setup pass,
-and hold misses by at most 25 ps on a few scan inputs; routing, LVS (6
-shorts, one of them VDD to VSS), DRC, clocks and slew stay open. The
-wakeup-select loop, the write-cycle snoop and the miss kill miss the
-clock after three timing attempts, the loop by 593.5 ps in flat timing.
+the same outline, and holds back less of each routing layer in the
+global route, which then no longer detours the spine's nets round the
+hub. The latest top, the tenth (`runs/top_eco.rst`), adds two changes.
+The tile's abstract no longer lets the tile's own wires end beside a
+neighbouring pin's inner end, which had given about 200 end-of-line
+keep-outs at the tiles' north pins, and its first detailed route came
+down to 26 markers. An ECO stage then repairs slew, setup and hold on
+that route's extracted wires and routes the repaired netlist again, to
+117 markers, all in the hub's channel. Its whole sign-off runs in func
+and shift completed: setup misses by 1.16 ns at SS in func (1.26 ns on
+the ninth top), shift and capture setup pass, hold misses by at most
+23 ps on a few input ports, 281 pins stay over the slew limit (1,584 on
+the ninth), and IR drop passes; routing, LVS (10 shorts, one of them
+VDD to VSS), DRC and clocks stay open. The wakeup-select loop, the
+write-cycle snoop and the miss kill miss the clock after three timing
+attempts, the loop by 648.4 ps in flat timing at SS.
 
 ## Targets and results
 
@@ -53,7 +57,8 @@ first global route of commit cde0202 and its second of cae3f80). The
 eighth and ninth tops are `runs/top_strip.rst`: the eighth built from
 synthesis on commit 1c443eb and its sign-off runs on f23a705, the ninth
 its global route with the reserve of commit adc954a, its final stage and
-sign-off runs on 0d4c92f.
+sign-off runs on 0d4c92f. The tenth top is `runs/top_eco.rst`, built on
+commit ad1b28e with the abstract of a645457.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,13 +69,13 @@ sign-off runs on 0d4c92f.
 | Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
 | Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile; -377.2 ps (outputs -326.8 ps) on the tile rebuilt on the moved pins | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
 | Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile; -3.0 ps on two scan inputs, tile on the moved pins; no hold miss at any corner or mode in the whole sign-off runs of the tile built on ECO run 6 (+0.4 ps at FF in its final stage's report) | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
-| Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair); -2,535.1 ps on the seventh top's final netlists at SS in func (route stopped after pass 3, no repair after it); -2,276.9 ps at SS and -1,786.2 ps at TT on the eighth top's final netlists; -593.5 ps at SS, -204.2 ps at TT and +12.7 ps at FF on the ninth's |  `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
-| Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass; -577.6 ps (write bus) and -2,721.9 ps (broadcast) on the seventh top; -413.8 ps and -2,487.5 ps at SS, -24.7 ps and -2,012.9 ps at TT on the eighth; -426.2 ps and -994.0 ps at SS, +182.1 ps and -387.5 ps at FF on the ninth | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
-| Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass; -999.3 ps on the seventh top; -1,131.1 ps at SS and -856.2 ps at TT on the eighth; -553.0 ps at SS and -152.1 ps at FF on the ninth | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
-| Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics; -5,223.1 ps in the seventh top's whole sign-off run (north strip's detoured nets; route stopped after pass 3); -3,179.5 ps in the eighth top's (-2,734.0 at TT, -2,468.5 at FF; nets detoured round the spine beside the hub); -1,263.9 ps in the ninth top's (-864.2 at TT, -656.3 at FF), with the smaller route reserve | `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
+| Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair); -2,535.1 ps on the seventh top's final netlists at SS in func (route stopped after pass 3, no repair after it); -2,276.9 ps at SS and -1,786.2 ps at TT on the eighth top's final netlists; -593.5 ps at SS, -204.2 ps at TT and +12.7 ps at FF on the ninth's; -648.4 ps at SS, -243.2 ps at TT and -17.8 ps at FF on the tenth's |  `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
+| Write-cycle snoop, flat | slack >= 0 | -537.8 ps at placement, -644.8 ps with the top's global route; -3,674.3 ps on the first full pass; -577.6 ps (write bus) and -2,721.9 ps (broadcast) on the seventh top; -413.8 ps and -2,487.5 ps at SS, -24.7 ps and -2,012.9 ps at TT on the eighth; -426.2 ps and -994.0 ps at SS, +182.1 ps and -387.5 ps at FF on the ninth; -417.4 ps and -933.6 ps at SS, +163.5 ps and -303.0 ps at FF on the tenth | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
+| Miss kill, flat | slack >= 0 | -228.5 ps at placement, -234.8 ps with the top's global route; -489.7 ps on the first full pass; -999.3 ps on the seventh top; -1,131.1 ps at SS and -856.2 ps at TT on the eighth; -553.0 ps at SS and -152.1 ps at FF on the ninth; -687.0 ps at SS and -211.7 ps at FF on the tenth | `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
+| Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics; -5,223.1 ps in the seventh top's whole sign-off run (north strip's detoured nets; route stopped after pass 3); -3,179.5 ps in the eighth top's (-2,734.0 at TT, -2,468.5 at FF; nets detoured round the spine beside the hub); -1,263.9 ps in the ninth top's (-864.2 at TT, -656.3 at FF), with the smaller route reserve; tenth top -1,161.4 ps at SS in func (-819.3 TT, -635.3 FF) after the ECO stage | `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows; 3 after 49 passes with the pins kept out of the strap columns, all against the ring's own obstructions, and none in sign-off's routing group on the final database, which holds no obstruction; 8 M2 shorts at new cells' pins after the ECO's route of 110 nets; 5 after ECO run 6, all against the ring's keep-out, and sign-off's routing, DRC and LVS pass on its final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
 | Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair); 0 on the fourth, built on the tile's final views with the placer's write-bus buffers set back into their pins' box (setup -2,955.2 ps before repair, which had not ended); 48 on the fifth, built on the rebuilt tile's tree-stage views, whose repair and its incremental routes ran with congestion allowed and had not reached the full route after them when the session stopped; 13 on the seventh, on the final views of the same tile, and 14 in the full route after its repair, which now ends in minutes (setup -5,015.9 ps after repair, from nets of the north strip detoured to several times their pins' box); 0 on the eighth, with the north strip at 36 um, before and after repair (setup -3,311.0 ps after repair, from nets detoured round the spine beside the hub); 0 on the ninth, with a tenth of M3 and nothing above held back (setup -1,332.7 ps after repair, 57 nets detoured against 383) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/top_band.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
-| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there; 20,084 after pass 3 of the seventh top, stopped there, 19,526 of sign-off's 20,110 in the north strip; 208 after pass 16 of the eighth top (about 250 from pass 20 to 30, where it was stopped), its final database built on pass 16, where sign-off's routing group reads 208, 200 of them end-of-line keep-outs at the tiles' north and south pins; 248 after pass 16 of the ninth top, stopped during pass 17 for the session's sign-off runs, 206 of sign-off's 248 at the tiles' pins and 12 shorts in the hub's spine crossing | `runs/top_final.rst`, `runs/top_ring.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
+| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there; 20,084 after pass 3 of the seventh top, stopped there, 19,526 of sign-off's 20,110 in the north strip; 208 after pass 16 of the eighth top (about 250 from pass 20 to 30, where it was stopped), its final database built on pass 16, where sign-off's routing group reads 208, 200 of them end-of-line keep-outs at the tiles' north and south pins; 248 after pass 16 of the ninth top, stopped during pass 17 for the session's sign-off runs, 206 of sign-off's 248 at the tiles' pins and 12 shorts in the hub's spine crossing; tenth top 26 markers after pass 24 with the tile's pin-end wires cut back in its abstract, 117 after the ECO's new route, all in the hub's channel | `runs/top_final.rst`, `runs/top_ring.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
 | Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps; seventh top, tiles' registers 502.6 to 534.1 ps; eighth top, clk 501.1 ps mean, tiles' registers 496.2 to 530.4 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics; eighth top in sign-off, shift setup -230.5 ps at SS (+285.5 at TT), hold -416.3 to -458.6 ps, capture setup -303.0 ps at SS, hold -479.3 to -501.9 ps; ninth top, setup met in both, hold -1.7 to -25.3 ps on a few scan inputs | `runs/top_clock.rst` run F, `runs/top_strip.rst` |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
@@ -85,7 +90,7 @@ sign-off runs on 0d4c92f.
 | Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `runs/top_final.rst` |
 | No control output unknown after reset | none | 0 unknown of 144 samples, RTL, placed and final netlists | `runs/scan.rst`, `runs/top_final.rst` |
 | Static IR drop, tile | 0.5% | 0.36% in func, 0.16% in shift; 0.315% in func on the tile on the moved pins | `runs/ir.rst`, `runs/tile_pins.rst` |
-| Static IR drop, top | 1.85% | 3.35% VDD and 3.45% VSS in func, 2.24% and 2.34% in shift, at the north strip's east end; seventh top 2.99% VDD and 2.73% VSS in func, 1.39% and 1.07% in shift, which passes; eighth top 2.57% VDD and 2.51% VSS in func, in the spine beside the hub, 0.91% and 1.04% in shift, which passes; ninth top 1.11% VDD and 1.24% VSS in func and 0.75% in shift, which pass | `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
+| Static IR drop, top | 1.85% | 3.35% VDD and 3.45% VSS in func, 2.24% and 2.34% in shift, at the north strip's east end; seventh top 2.99% VDD and 2.73% VSS in func, 1.39% and 1.07% in shift, which passes; eighth top 2.57% VDD and 2.51% VSS in func, in the spine beside the hub, 0.91% and 1.04% in shift, which passes; ninth top 1.11% VDD and 1.24% VSS in func and 0.75% in shift, which pass; tenth top 1.27% in func and 0.80% in shift, which pass | `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
 
 ## RTL freeze
 
@@ -197,13 +202,19 @@ Open, each with its figure in `signoff/pending`:
   instead of 383 and reads -1,263.9 ps in sign-off, hold -25.3 ps and IR
   drop that passes; its detailed route was stopped after pass 16 at 248
   markers, with 12 shorts in the hub's spine crossing.
+  The tenth top, with the tile's pin-end wires cut back in its abstract,
+  routed to 26 markers; after the ECO stage's repairs and new route it
+  ends at 117, with -1,161.4 ps in sign-off (`runs/top_eco.rst`). An ECO
+  route that keeps the unchanged nets' wires failed twice and is not in
+  the flow, so the ECO costs a second detailed route.
 - The top's whole sign-off run completed on the seventh top (51 minutes,
   14.1 GB for sign-off's own process); the first two attempts, on the
   first full pass, were stopped by the kernel's out-of-memory killer at
   37.3 and 47.9 GB. Both configurations, func and shift, then ran whole
   on the eighth top, side by side, in 52 and 53 minutes; both end SIGNOFF
   OPEN, and their open groups are in `signoff/pending` and
-  `runs/top_strip.rst`. No repair ran after the top's detailed route.
+  `runs/top_strip.rst`. Both ran whole on the tenth top too, after the
+  ECO stage (`runs/top_eco.rst`).
 - Flat timing of the first full pass's final netlists over both levels
   ran for func at SS, TT and FF (31, 52 and 54 minutes; `runs/top_final.rst`);
   shift and capture have not completed at any corner, since a shift run
@@ -215,8 +226,9 @@ Open, each with its figure in `signoff/pending`:
   stopped after 78 minutes without a result (`runs/top_repair.rst`). The
   loop, snoop and kill are now searched in func only, since their
   filtered searches in shift and capture did not end; on the ninth top's
-  final netlists func ran at SS, TT and FF and shift and capture at SS
-  (`runs/top_strip.rst`).
+  final netlists func ran at SS, TT and FF and shift and capture at SS,
+  TT and FF (`runs/top_strip.rst`, `runs/top_eco.rst`); on the tenth top's
+  func ran at SS, TT and FF.
 - Clock insertion over both levels: about 510 ps against about 200 ps. The
   tile's own tree takes about 217 ps of it.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
@@ -237,11 +249,11 @@ package `rumur`).
 | `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the bench on a bad ring node; the tile abstract's script on a stray ring wire |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-bad` | the bench's run `+test=random +seed=1` in Verilator, which must pass on the RTL and fail on a ring node whose threshold resets to 3 (`tests/cases/threshold_reset_low.py`) |
-| `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes and refuse one with a stray M2 wire |
+| `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes, cut back the wires that end beside a neighbouring M5 pin's inner end, and refuse an abstract with a stray M2 wire |
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, final database and GDS, and its views from the final database |
-| `make top-cts`, `top-route-global`, `top-route`, `top-final` | the top's tree, routing (stopped while the global route overflows), final database with its SPEF, GDS and layout picture |
+| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew, setup and hold repair on the route's wires, then a new route), final database with its SPEF, GDS and layout picture |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation |
 | `make ir-maps` | the IR drop maps of both nets, both levels and both modes from the sign-off runs' node voltages |
