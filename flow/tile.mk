@@ -154,7 +154,7 @@ TILE_ECO_THREADS := 6
 
 tile-eco: tile-route
 	$(call stamp_run,$(TILE_BUILD)/5_3_eco.sha256,$(TILE_BUILD)/5_3_eco.odb $(TILE_BUILD)/5_3_eco.spef,\
-	  $(TILE_BUILD)/5_2_route.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/route_parasitics.tcl $(TILE_FLOW)/eco.tcl,\
+	  $(TILE_BUILD)/5_2_route.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/route_parasitics.tcl $(TILE_FLOW)/eco.tcl flow/eco_crossing.tcl,\
 	  $(TILE_TOOLS),\
 	  $(call tile_run,$(TILE_FLOW)/route_parasitics.tcl,5_3_eco_parasitics,$(TILE_ECO_THREADS)) && \
 	  $(call tile_run,$(TILE_FLOW)/eco.tcl,5_3_eco,$(TILE_ECO_THREADS)))

@@ -284,70 +284,10 @@ foreach inst [$block getInsts] {
 # passes leave a kept wire where it is. Every net whose M2 wire or V1 or
 # V2 via crosses a pin of a changed cell is therefore routed again too,
 # from the guides that it keeps.
-proc wire_boxes {wire layers} {
-  set boxes {}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set layer [[$via getBottomLayer] getName]
-        set name V[string range $layer 1 end]
-      } else {
-        set name [[$shape getTechLayer] getName]
-      }
-      if {$name in $layers} { lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
-    }
-  }
-  return $boxes
-}
-
-set pin_boxes [dict create]
-set pitch [[[ord::get_db_tech] findLayer M2] getPitch]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    # The kit's pins are upright M1 strips over most of the row, so a
-    # pin's box is its access point's x, widened by one M2 pitch, over
-    # the cell's height. The boxes are kept by row.
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    dict lappend pin_boxes $row [list [expr {$x - $pitch}] [$box yMin] [expr {$x + $pitch}] [$box yMax]]
-  }
-}
-set crossing 0
-set clock_crossing 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set hit 0
-  foreach box [wire_boxes $wire {M2 V1 V2}] {
-    lassign $box x0 y0 x1 y1
-    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height && !$hit} {incr row} {
-      if {![dict exists $pin_boxes $row]} continue
-      foreach pin [dict get $pin_boxes $row] {
-        lassign $pin px0 py0 px1 py1
-        if {$px0 < $x1 && $x0 < $px1 && $py0 < $y1 && $y0 < $py1} { set hit 1; break }
-      }
-    }
-    if {$hit} break
-  }
-  if {$hit} {
-    dict set rerouted [$net getName] $net
-    incr crossing
-    if {[$net getSigType] eq "CLOCK"} { incr clock_crossing }
-  }
-}
+source flow/eco_crossing.tcl
+lassign [eco_crossing_nets $block $changed $rerouted] crossing_nets clock_crossing
+foreach net $crossing_nets { dict set rerouted [$net getName] $net }
+set crossing [llength $crossing_nets]
 utl::info FLW 70 "$crossing nets whose wires cross a changed cell's pins are routed again too, $clock_crossing of them clock nets"
 
 dict for {name net} $rerouted {
