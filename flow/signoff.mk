@@ -67,18 +67,25 @@ ir-maps:
 # miss. The target fails at the end if any part did. A signoff run exits 0
 # when every failure stands in signoff/pending. Each run writes to the
 # folder of its configuration's name, where the top's configuration finds
-# the tile's run of the same activity.
+# the tile's run of the same activity. The tile's sign-off runs beside the
+# top's build, and the top's two runs beside flat timing, within 15 cores.
+SIGNOFF_LOGS := build/signoff_logs
+
 signoff:
-	@failed=""; \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	part() { echo "==== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	apart() { log=$(SIGNOFF_LOGS)/$$1.log; shift; echo "==== $$* (in the background, $$log)"; "$$@" > $$log 2>&1; }; \
+	joined() { wait $$1 || failed="$$failed\n  $$2 ($(SIGNOFF_LOGS)/$$2.log)"; }; \
 	part $(MAKE) tile-views; \
-	part signoff run signoff/iq_tile.toml --out $(SIGNOFF_OUT)/iq_tile-func; \
-	part signoff run signoff/iq_tile.toml -D activity=shift --out $(SIGNOFF_OUT)/iq_tile-shift; \
+	apart iq_tile-func signoff run signoff/iq_tile.toml -j 3 --out $(SIGNOFF_OUT)/iq_tile-func & tile_func=$$!; \
+	apart iq_tile-shift signoff run signoff/iq_tile.toml -D activity=shift -j 3 --out $(SIGNOFF_OUT)/iq_tile-shift & tile_shift=$$!; \
 	part $(MAKE) top-final; \
-	part signoff run signoff/crookston_iq.toml --out $(SIGNOFF_OUT)/crookston_iq-func; \
-	part signoff run signoff/crookston_iq.toml -D activity=shift --out $(SIGNOFF_OUT)/crookston_iq-shift; \
+	joined $$tile_func iq_tile-func; joined $$tile_shift iq_tile-shift; \
+	apart crookston_iq-func signoff run signoff/crookston_iq.toml -j 5 --out $(SIGNOFF_OUT)/crookston_iq-func & top_func=$$!; \
+	apart crookston_iq-shift signoff run signoff/crookston_iq.toml -D activity=shift -j 5 --out $(SIGNOFF_OUT)/crookston_iq-shift & top_shift=$$!; \
+	part $(MAKE) flat-timing-final TOP_THREADS=3; \
+	joined $$top_func crookston_iq-func; joined $$top_shift crookston_iq-shift; \
 	part $(MAKE) ir-maps; \
-	part $(MAKE) flat-timing-final; \
 	part env TOP_DB=$(FINAL_TOP).odb TILE_DB=$(FINAL_TILE).odb TILE_FLOORPLAN_DB=build/iq_tile/2_floorplan.odb \
 	  openroad -no_init -exit flow/check_floorplan.tcl; \
 	part $(MAKE) check-cells; \

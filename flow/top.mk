@@ -256,7 +256,7 @@ TOP_CELL_GDS  := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 # can take the cores that the single-threaded global route and repair
 # leave idle without a rebuild of the stages before it. The router's
 # result follows its thread count, which is part of the stage's stamp.
-TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+TOP_ROUTE_THREADS ?= 10
 
 top-route: top-route-global
 	$(call stamp_run,$(TOP_BUILD)/5_2_route.sha256,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_detail.txt,\
@@ -273,17 +273,24 @@ top-route: top-route-global
 # FF, then placement of the new cells and a new route of the whole netlist.
 # TOP_ECO_PASSES bounds the router: the tenth top's route held 26 to 30
 # markers from pass 21 to 24 and rose to 50 in pass 25 (runs/top_eco.rst).
+# TOP_ECO_ROUTE = kept routes only the changed nets, the nets that cross
+# their pins and the nets of the route's last markers, and keeps the other
+# wires. On the tenth top it ended far above the whole route's markers
+# (runs/top_eco_kept.rst), so the whole route stays the default.
 TOP_ECO_PASSES ?= 24
+TOP_ECO_ROUTE  ?= whole
+TOP_ECO_SCRIPT := $(TOP_FLOW)/eco_route$(if $(filter kept,$(TOP_ECO_ROUTE)),_kept).tcl
 
 .PHONY: top-eco
 
 top-eco: top-route
-	$(call top_late_stage,5_3_eco_setup,5_2_route,$(TOP_FLOW)/eco_setup.tcl,\
-	  $(TOP_BUILD)/5_3_eco_setup.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/5_3_eco_setup.changes,,$(TOP_FLOW)/eco_changes.tcl)
+	$(call top_late_stage,5_2_parasitics,5_2_route,$(TOP_FLOW)/route_parasitics.tcl,$(TOP_BUILD)/5_2_route.spef)
+	$(call top_late_stage,5_3_eco_setup,5_2_parasitics,$(TOP_FLOW)/eco_setup.tcl,\
+	  $(TOP_BUILD)/5_3_eco_setup.odb $(TOP_BUILD)/5_3_eco_setup.changes,,$(TOP_FLOW)/eco_changes.tcl)
 	$(call top_late_stage,5_4_eco_hold,5_3_eco_setup,$(TOP_FLOW)/eco_hold.tcl,\
 	  $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_4_eco_hold.changes,$(TOP_FAST_ENV),$(TOP_FLOW)/eco_changes.tcl)
-	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold,$(TOP_FLOW)/eco_route.tcl,\
-	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/route_layers.tcl)
+	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold,$(TOP_ECO_SCRIPT),\
+	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
 	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl,\
 	  $(TOP_ROUTE_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\

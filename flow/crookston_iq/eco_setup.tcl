@@ -12,13 +12,9 @@ set block [ord::get_db_block]
 set report build/crookston_iq/reports/eco_setup.txt
 file delete $report
 
-# Parasitics of the route
-# ASAP7 has one set of extraction rules. The hold session reads the same
-# file. A net that the repairs below change loses its parasitics and is
-# timed without wire until the route's own extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/crookston_iq/5_2_route.spef
+# Parasitics of the route, extracted in a session of their own
+# (route_parasitics.tcl). A net that the repairs below change loses them
+# and is timed without wire until the route's own extraction.
 read_spef build/crookston_iq/5_2_route.spef
 
 # Port budgets count from the mean clock arrival at the registers, so the

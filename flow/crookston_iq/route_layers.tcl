@@ -8,10 +8,10 @@
 # to M7 carry the long buses across the strips and the spine and, on M7,
 # over the tiles, and keep nothing back. After the tree, the spine beside
 # row 0's loop pins and just north of the hub needs about 90% of its
-# vertical tracks. With a quarter of M3 and a tenth above kept back the route
-# overflowed by 2,475 there after 15 rounds, with 15% and 5% by 962, and
-# with a tenth and nothing by 1,251 after 20, every overflowing gcell over
-# by one or two tracks. With 15% and 5% it ended clean after 30 rounds.
+# vertical tracks. With a quarter of M3 and a tenth above kept back the
+# route overflowed by 2,475 there after 15 rounds, with 15% and 5% by 962,
+# and with a tenth and nothing by 1,251 after 20, every overflowing gcell
+# over by one or two tracks. With 15% and 5% it ended clean after 30 rounds.
 # With the north strip at 36 um that route had no overflow, but cleared
 # the spine beside the hub by detours of four to fourteen times the pins'
 # box, and read -3,747.3 ps. With 10% of M3 and nothing above kept back

@@ -1,0 +1,190 @@
+# ============================================================================
+# eco_route_kept.tcl : crookston_iq ECO route of the changed nets alone
+# ============================================================================
+
+set top_input build/crookston_iq/5_4_eco_hold.odb
+set ::clock_tree_built 1
+source flow/crookston_iq/setup.tcl
+
+set block [ord::get_db_block]
+set report build/crookston_iq/reports/eco_route.txt
+set stream [open $report w]
+close $stream
+proc note {line} {
+  set stream [open $::report a]
+  puts $stream $line
+  close $stream
+  utl::info FLW 130 $line
+}
+
+# ----------------------------------------------------------------------------
+# Changes of the repair sessions
+# ----------------------------------------------------------------------------
+# A cell or net that the later session removed again is skipped.
+set changed_cells {}
+set changed_nets [dict create]
+foreach file {5_3_eco_setup.changes 5_4_eco_hold.changes} {
+  set stream [open build/crookston_iq/$file]
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} continue
+    lassign $line kind name
+    if {$kind eq "cell"} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && $inst ni $changed_cells} { lappend changed_cells $inst }
+    } elseif {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { dict set changed_nets $name $net }
+    } else {
+      utl::error FLW 131 "unread line in $file: $line"
+    }
+  }
+  close $stream
+}
+note "[llength $changed_cells] cells new or resized, [dict size $changed_nets] nets new or changed"
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+# Every other cell is locked for the legaliser and set back to PLACED
+# after it. New and resized cells keep a free site on both sides, as the
+# tile's own ECO does.
+set changed_names [dict create]
+foreach inst $changed_cells { dict set changed_names [$inst getName] 1 }
+set places_before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+  if {[dict exists $changed_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -right 1
+if {[llength $changed_cells]} {
+  set_placement_padding -instances [get_cells [lmap inst $changed_cells {$inst getName}]] -left 1 -right 1
+}
+detailed_placement -max_displacement $repair_displacement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+set moved 0
+set moved_unchanged 0
+foreach inst [$block getInsts] {
+  if {[dict get $places_before [$inst getName]] eq [$inst getLocation]} continue
+  if {[dict exists $changed_names [$inst getName]]} { incr moved } else { incr moved_unchanged }
+}
+note "$moved new or resized cells and $moved_unchanged others moved by the legaliser"
+if {$moved_unchanged} { utl::error FLW 132 "the legaliser moved $moved_unchanged locked cells" }
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+# Changed nets and the nets of new or resized cells
+set rerouted [dict create]
+dict for {name net} $changed_nets { dict set rerouted $name $net }
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+
+# A new cell legalised under an existing wire cannot reach its pins
+# through it, so the nets whose M2 wires or V1 and V2 vias cross a changed
+# cell's pins are routed again too, as in the tile's ECO.
+source flow/eco_crossing.tcl
+lassign [eco_crossing_nets $block $changed_cells $rerouted] crossing clock_crossing
+foreach net $crossing { dict set rerouted [$net getName] $net }
+note "[llength $crossing] nets whose wires cross a changed cell's pins, $clock_crossing of them clock nets"
+
+# The nets of the route's last markers are routed again too, since the
+# router leaves a kept wire where it is.
+set stream [open build/crookston_iq/reports/route_drc.rpt]
+set markers [read $stream]
+close $stream
+set marker_nets 0
+foreach {-> sources} [regexp -all -inline {srcs:([^\n]*)} $markers] {
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { utl::error FLW 133 "marker net $name is not in the database" }
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] $net
+    incr marker_nets
+  }
+}
+note "$marker_nets nets of the route's last markers"
+
+# ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+# The incremental router routes only nets that change while it watches,
+# and the repairs ran in sessions of their own, so each net to route again
+# is made anew under the same name, with its pins, type and rule. Touching
+# a pin of an existing net did not mark it (GRT-0009 "rerouting 0 nets").
+#
+# The kept wires take their tracks from the router's capacity, so the
+# reserve that the global route stage holds back for the detailed router
+# is not held again. The router takes its rounds and its leave to end with
+# congestion when it starts watching: with the default of 50 rounds, the
+# tenth top's incremental route was still in maze rounds after 25 minutes.
+# The detailed router settles what overflow remains.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental -congestion_iterations 3 -allow_congestion
+
+set wired 0
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} { incr wired }
+  set fresh [odb::dbNet_create $block eco_route_net]
+  $fresh setSigType [$net getSigType]
+  $fresh setNonDefaultRule [$net getNonDefaultRule]
+  $fresh setDoNotTouch [$net isDoNotTouch]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+note "[dict size $rerouted] nets to route again, $wired of them had wires"
+
+tee -variable route_log {
+  global_route -end_incremental -congestion_report_file build/crookston_iq/reports/eco_congestion.rpt \
+    -congestion_iterations 3 -allow_congestion -verbose
+}
+if {![regexp {rerouting (\d+) nets} $route_log -> routed]} { utl::error FLW 135 "no count of rerouted nets in the incremental route's log" }
+set overflow ""
+foreach line [split $route_log \n] {
+  regexp {^\s*Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+if {$overflow eq ""} { utl::error FLW 140 "no congestion table in the incremental route's log" }
+note "incremental global route of $routed nets, overflow $overflow"
+
+# ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+# The detailed router assigns tracks to every net that has guides, over
+# the wires that it already has, so the guides stay only on the nets
+# routed again. A net with neither stops the stage.
+set kept 0
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {![llength [$net getGuides]]} { utl::error FLW 134 "[$net getName] has neither wires nor guides" }
+    incr guided
+  }
+}
+note "$kept nets keep their wires, $guided are routed from their guides"
+
+write_db build/crookston_iq/5_5_eco_grt.odb
