@@ -5,7 +5,8 @@ Run summary
 Every run that decided something has a record beside this file. Times are
 in ps at SS with 5% derates and ideal clocks, areas in um2 of placed cells.
 Hold, overflow and DRC columns read "n/r" where the run did not reach the
-stage that gives them.
+stage that gives them, and "n/k" where the run gave the figure but it was
+not kept (the run's logs were lost with its machine).
 
 =========================  ===================  ==========  ==========  ==========  =========  ======  =========  ===========================
 Run                        Stage reached        WNS         TNS (ns)    Hold        Overflow   DRC     Area       Record
@@ -82,6 +83,9 @@ top 9, after repair        global route         -1,332.7    -2,502.8    -40.4   
 top 9, final database      route, pass 16       -1,263.9    -2,384.0    -25.3       0          15      3,593      ``top_strip.rst``
 top 10, abstract cut       route, pass 24       n/r         n/r         n/r         0          26      n/r        ``top_eco.rst``
 top 10, ECO, final         ECO route, pass 24   -1,161.4    -2,296.0    -23.1       0          23      3,723      ``top_eco.rst``
+top 13, kept-wire ECO      ECO route, pass 11   n/r         n/r         n/r         26,475     2,734   n/r        ``top_eco_kept.rst``
+top 13b, kept, 15 rounds   ECO route, stopped   n/r         n/r         n/r         19,100     n/k     n/r        ``top_eco_kept.rst``
+top 14, pin-gap keep-out   global route         -1,868.1    n/k         -118.0      n/k        n/r     n/k        ``top_eco_kept.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``

@@ -205,8 +205,11 @@ Open, each with its figure in `signoff/pending`:
   The tenth top, with the tile's pin-end wires cut back in its abstract,
   routed to 26 markers; after the ECO stage's repairs and new route it
   ends at 117, with -1,161.4 ps in sign-off (`runs/top_eco.rst`). An ECO
-  route that keeps the unchanged nets' wires failed twice and is not in
-  the flow, so the ECO costs a second detailed route.
+  route that keeps the unchanged nets' wires now runs
+  (`TOP_ECO_ROUTE=kept`), but on the tenth top it rerouted 2,946 nets
+  through a spine left full by the first route and stood at 2,734
+  markers after 12 passes (`runs/top_eco_kept.rst`), so the whole
+  reroute stays the default and the ECO costs a second detailed route.
 - The top's whole sign-off run completed on the seventh top (51 minutes,
   14.1 GB for sign-off's own process); the first two attempts, on the
   first full pass, were stopped by the kernel's out-of-memory killer at
@@ -253,11 +256,11 @@ package `rumur`).
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, final database and GDS, and its views from the final database |
-| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew, setup and hold repair on the route's wires, then a new route), final database with its SPEF, GDS and layout picture |
+| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew, setup and hold repair on the route's wires, then a new route of the whole netlist, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`), final database with its SPEF, GDS and layout picture |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation |
 | `make ir-maps` | the IR drop maps of both nets, both levels and both modes from the sign-off runs' node voltages |
-| `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; not yet run whole as one target (the first full pass ran its parts by hand, `runs/top_final.rst`) |
+| `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; the tile's two sign-off runs go beside the top's build, and the top's two beside flat timing, with their logs in `build/signoff_logs`; not yet run whole as one target to its end (the first full pass ran its parts by hand, `runs/top_final.rst`) |
 
 `runs/signoff.csv` holds the figures of the whole sign-off runs made with
 `signoff run --record`, which writes it; it is not edited by hand.
