@@ -258,11 +258,19 @@ TOP_CELL_GDS  := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 # result follows its thread count, which is part of the stage's stamp.
 TOP_ROUTE_THREADS ?= 10
 
+# TOP_ROUTE_PASSES bounds the router. The tenth top's route held 26 to 30
+# markers from pass 21 to 24 and rose to 50 in pass 25; it was stopped by
+# hand and its snapshot of pass 24 taken (runs/top_eco.rst). A route
+# bounded at 24 passes is to end where that snapshot stood, which the
+# rebuild from a clean checkout shows.
+TOP_ROUTE_PASSES ?= 24
+
 top-route: top-route-global
 	$(call stamp_run,$(TOP_BUILD)/5_2_route.sha256,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_detail.txt,\
 	  $(TOP_BUILD)/5_1_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TILE_TREE_LIB_FF) $(TOP_CLOCKS) $(TOP_FLOW)/route_detail.tcl,\
-	  $(TOP_ROUTE_THREADS) $(TOP_TOOLS),\
-	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/route_detail.tcl \
+	  $(TOP_ROUTE_THREADS) $(TOP_ROUTE_PASSES) $(TOP_TOOLS),\
+	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) \
+	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/route_detail.tcl \
 	    > $(TOP_BUILD)/logs/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_2_route.log; exit 1; })
 	@cat $(TOP_BUILD)/reports/route_detail.txt
 
@@ -290,7 +298,7 @@ top-eco: top-route
 	$(call top_late_stage,5_4_eco_hold,5_3_eco_setup,$(TOP_FLOW)/eco_hold.tcl,\
 	  $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_4_eco_hold.changes,$(TOP_FAST_ENV),$(TOP_FLOW)/eco_changes.tcl)
 	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold,$(TOP_ECO_SCRIPT),\
-	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
+	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
 	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl,\
 	  $(TOP_ROUTE_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\

@@ -50,11 +50,13 @@ if {[info exists ::env(TOP_ROUTE_SNAPSHOTS)] && $::env(TOP_ROUTE_SNAPSHOTS) ne "
   detailed_route_debug -snapshot_dir $::env(TOP_ROUTE_SNAPSHOTS)
   set_debug_level DRT snapshot 1
 }
-tee -variable route_log {
-  detailed_route -output_drc build/crookston_iq/reports/route_drc.rpt \
-    -output_maze build/crookston_iq/logs/5_2_route_maze.log \
-    -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+# TOP_ROUTE_PASSES bounds the router (flow/top.mk).
+if {![info exists ::env(TOP_ROUTE_PASSES)] || ![string is integer -strict $::env(TOP_ROUTE_PASSES)]} {
+  error "route_detail: TOP_ROUTE_PASSES is not set to a number of passes"
 }
+tee -variable route_log [list detailed_route -output_drc build/crookston_iq/reports/route_drc.rpt \
+  -output_maze build/crookston_iq/logs/5_2_route_maze.log \
+  -drc_report_iter_step 1 -droute_end_iter $::env(TOP_ROUTE_PASSES) -verbose 1]
 
 # The router's last count of violations
 set violations ""
