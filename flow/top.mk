@@ -267,7 +267,7 @@ TOP_ROUTE_PASSES ?= 24
 
 top-route: top-route-global
 	$(call stamp_run,$(TOP_BUILD)/5_2_route.sha256,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_detail.txt,\
-	  $(TOP_BUILD)/5_1_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TILE_TREE_LIB_FF) $(TOP_CLOCKS) $(TOP_FLOW)/route_detail.tcl,\
+	  $(TOP_BUILD)/5_1_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TILE_TREE_LIB_FF) $(TOP_CLOCKS) $(TOP_FLOW)/route_detail.tcl $(TOP_FLOW)/route_report.tcl,\
 	  $(TOP_ROUTE_THREADS) $(TOP_ROUTE_PASSES) $(TOP_TOOLS),\
 	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) \
 	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/route_detail.tcl \
@@ -300,7 +300,7 @@ top-eco: top-route
 	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold,$(TOP_ECO_SCRIPT),\
 	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
-	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl,\
+	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl $(TOP_FLOW)/route_report.tcl,\
 	  $(TOP_ROUTE_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\
 	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_PASSES=$(TOP_ECO_PASSES) \
 	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/eco_detail.tcl \

@@ -45,17 +45,7 @@ tee -variable route_log [list detailed_route -output_drc build/crookston_iq/repo
 
 dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
 
-set violations ""
-foreach line [split $route_log \n] {
-  regexp {Number of violations = (\d+)} $line -> violations
-}
-if {$violations eq ""} { utl::error FLW 137 "no violation count in the ECO router's log" }
-
-set report build/crookston_iq/reports/eco_detail.txt
-set stream [open $report w]
-puts $stream "violations $violations"
-close $stream
-report_wire_length -summary -detailed_route >> $report
-utl::info FLW 138 "ECO detailed route: $violations violations"
+source flow/crookston_iq/route_report.tcl
+route_report $route_log build/crookston_iq/reports/eco_detail.txt "ECO detailed route"
 
 write_db build/crookston_iq/5_5_eco.odb

@@ -58,18 +58,7 @@ tee -variable route_log [list detailed_route -output_drc build/crookston_iq/repo
   -output_maze build/crookston_iq/logs/5_2_route_maze.log \
   -drc_report_iter_step 1 -droute_end_iter $::env(TOP_ROUTE_PASSES) -verbose 1]
 
-# The router's last count of violations
-set violations ""
-foreach line [split $route_log \n] {
-  regexp {Number of violations = (\d+)} $line -> violations
-}
-if {$violations eq ""} { error "route_detail: no violation count in the router's log" }
-
-set report build/crookston_iq/reports/route_detail.txt
-set stream [open $report w]
-puts $stream "violations $violations"
-close $stream
-report_wire_length -summary -detailed_route >> $report
-utl::info FLW 100 "detailed route: $violations violations"
+source flow/crookston_iq/route_report.tcl
+route_report $route_log build/crookston_iq/reports/route_detail.txt "detailed route"
 
 write_db build/crookston_iq/5_2_route.odb
