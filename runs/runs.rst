@@ -86,6 +86,12 @@ top 10, ECO, final         ECO route, pass 24   -1,161.4    -2,296.0    -23.1   
 top 13, kept-wire ECO      ECO route, pass 11   n/r         n/r         n/r         26,475     2,734   n/r        ``top_eco_kept.rst``
 top 13b, kept, 15 rounds   ECO route, stopped   n/r         n/r         n/r         19,100     n/k     n/r        ``top_eco_kept.rst``
 top 14, pin-gap keep-out   global route         -1,868.1    n/k         -118.0      n/k        n/r     n/k        ``top_eco_kept.rst``
+tile, clean rebuild        final, from the ECO  -380.5      -695.7      +0.4        n/r        5       5,666      ``top_clean.rst``
+top 11, clean rebuild      global route         -988.8      n/k         -40.4       0          n/r     n/k        ``top_clean.rst``
+top 11, after repair       global route         -934.2      n/k         -40.4       0          n/r     n/k        ``top_clean.rst``
+top 11, clean rebuild      route, pass 16       n/r         n/r         n/r         0          579     n/r        ``top_clean.rst``
+top 11, density cap        global route         -1,075.0    n/k         -67.0       0          n/r     n/k        ``top_clean.rst``
+top 11, cap, after repair  global route         -1,047.8    n/k         -67.0       0          n/r     n/k        ``top_clean.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
