@@ -87,11 +87,16 @@ top 13, kept-wire ECO      ECO route, pass 11   n/r         n/r         n/r     
 top 13b, kept, 15 rounds   ECO route, stopped   n/r         n/r         n/r         19,100     n/k     n/r        ``top_eco_kept.rst``
 top 14, pin-gap keep-out   global route         -1,868.1    n/k         -118.0      n/k        n/r     n/k        ``top_eco_kept.rst``
 tile, clean rebuild        final, from the ECO  -380.5      -695.7      +0.4        n/r        5       5,666      ``top_clean.rst``
-top 11, clean rebuild      global route         -988.8      n/k         -40.4       0          n/r     n/k        ``top_clean.rst``
-top 11, after repair       global route         -934.2      n/k         -40.4       0          n/r     n/k        ``top_clean.rst``
+top 11, clean rebuild      global route         -988.8      -1,966.4    -40.4       0          n/r     n/k        ``top_clean.rst``
+top 11, after repair       global route         -934.2      -1,954.2    -40.4       0          n/r     n/k        ``top_clean.rst``
 top 11, clean rebuild      route, pass 16       n/r         n/r         n/r         0          579     n/r        ``top_clean.rst``
 top 11, density cap        global route         -1,075.0    n/k         -67.0       0          n/r     n/k        ``top_clean.rst``
 top 11, cap, after repair  global route         -1,047.8    n/k         -67.0       0          n/r     n/k        ``top_clean.rst``
+top 11, wake bus in hub    global route         -1,215.3    -2,611.4    -274.7      0          n/r     n/k        ``top_clean.rst``
+top 11, B, after repair    global route         -1,028.6    -2,605.7    -274.7      0          n/r     n/k        ``top_clean.rst``
+top 11, B, route           route, pass 16       n/r         n/r         n/r         0          316     n/r        ``top_clean.rst``
+top 11, crossing spread    global route         -2,267.3    -3,040.0    -121.6      0          n/r     n/k        ``top_clean.rst``
+top 11, C, after repair    global route         -1,963.5    -2,867.7    -121.4      0          n/r     n/k        ``top_clean.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``

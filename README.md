@@ -39,6 +39,17 @@ VDD to VSS), DRC and clocks stay open. The wakeup-select loop, the
 write-cycle snoop and the miss kill miss the clock after three timing
 attempts, the loop by 648.4 ps in flat timing at SS.
 
+Rebuilt from a clean checkout on two new machines (`runs/top_clean.rst`),
+the tile repeats its recorded database to the digit and the top repeats
+itself through its global route, but not the tenth top: its global route
+reads -934.2 ps after repair against -1,335.7 ps, and its detailed route
+converges far more slowly, with nearly all its markers in one spot of
+the spine just north of the hub, where the cells fill 83% to 99% of the
+rows. `make signoff` from a clean checkout takes longer than one working
+session (the tile about 2 h, the top's route 3 h and more at that
+convergence, the ECO's second route as long again, then the sign-off
+runs), and has not yet run to its end in one go.
+
 ## Targets and results
 
 Each figure names the run record in `runs/` behind it. Figures of the third
@@ -75,7 +86,7 @@ commit ad1b28e with the abstract of a645457.
 | Core clock at SS, top | slack >= 0 | -4,740 ps in sign-off on the first full pass (cut route, no repair after global route); -1,052.1 ps after the tree on placement parasitics; -5,223.1 ps in the seventh top's whole sign-off run (north strip's detoured nets; route stopped after pass 3); -3,179.5 ps in the eighth top's (-2,734.0 at TT, -2,468.5 at FF; nets detoured round the spine beside the hub); -1,263.9 ps in the ninth top's (-864.2 at TT, -656.3 at FF), with the smaller route reserve; tenth top -1,161.4 ps at SS in func (-819.3 TT, -635.3 FF) after the ECO stage | `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
 | Tile detailed route | no marker | 7,445 router markers after two passes in the final tile, 6,872 after a third; 4,833 after two passes with the AO221x1 swap; 58 with the swap and the edge ring kept, a whole route stopped after its twelfth snapshot, of which sign-off reads 34 as M3 shorts against the grid's pads on the core's edge rows; 3 after 49 passes with the pins kept out of the strap columns, all against the ring's own obstructions, and none in sign-off's routing group on the final database, which holds no obstruction; 8 M2 shorts at new cells' pins after the ECO's route of 110 nets; 5 after ECO run 6, all against the ring's keep-out, and sign-off's routing, DRC and LVS pass on its final database | `runs/tile_final.rst`, `runs/tile_pin_access.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
 | Top global route | no overflow | 0 after the tree with the tile's floorplan views; 2,722 with its final views, whose obstructions reach 0.06 um from the pin edges; 261 with the tile's edge ring kept for the top; 0 on the third top, by detours of 140 write-bus nets (setup -4,118.7 ps after repair); 0 on the fourth, built on the tile's final views with the placer's write-bus buffers set back into their pins' box (setup -2,955.2 ps before repair, which had not ended); 48 on the fifth, built on the rebuilt tile's tree-stage views, whose repair and its incremental routes ran with congestion allowed and had not reached the full route after them when the session stopped; 13 on the seventh, on the final views of the same tile, and 14 in the full route after its repair, which now ends in minutes (setup -5,015.9 ps after repair, from nets of the north strip detoured to several times their pins' box); 0 on the eighth, with the north strip at 36 um, before and after repair (setup -3,311.0 ps after repair, from nets detoured round the spine beside the hub); 0 on the ninth, with a tenth of M3 and nothing above held back (setup -1,332.7 ps after repair, 57 nets detoured against 383) | `runs/top_route.rst`, `runs/top_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/top_band.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
-| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there; 20,084 after pass 3 of the seventh top, stopped there, 19,526 of sign-off's 20,110 in the north strip; 208 after pass 16 of the eighth top (about 250 from pass 20 to 30, where it was stopped), its final database built on pass 16, where sign-off's routing group reads 208, 200 of them end-of-line keep-outs at the tiles' north and south pins; 248 after pass 16 of the ninth top, stopped during pass 17 for the session's sign-off runs, 206 of sign-off's 248 at the tiles' pins and 12 shorts in the hub's spine crossing; tenth top 26 markers after pass 24 with the tile's pin-end wires cut back in its abstract, 117 after the ECO's new route, all in the hub's channel | `runs/top_final.rst`, `runs/top_ring.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
+| Top detailed route | no marker | 24,764 router markers after two passes, stopped there; 6,408 after nine passes of the second route, stopped there; 20,084 after pass 3 of the seventh top, stopped there, 19,526 of sign-off's 20,110 in the north strip; 208 after pass 16 of the eighth top (about 250 from pass 20 to 30, where it was stopped), its final database built on pass 16, where sign-off's routing group reads 208, 200 of them end-of-line keep-outs at the tiles' north and south pins; 248 after pass 16 of the ninth top, stopped during pass 17 for the session's sign-off runs, 206 of sign-off's 248 at the tiles' pins and 12 shorts in the hub's spine crossing; tenth top 26 markers after pass 24 with the tile's pin-end wires cut back in its abstract, 117 after the ECO's new route, all in the hub's channel; eleventh top (clean rebuild) 588 after pass 15, 579 after pass 16, and 316 after pass 16 with the wake bus in the hub | `runs/top_final.rst`, `runs/top_ring.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst`, `runs/top_clean.rst` |
 | Clock insertion over both levels | about 200 ps | tile 236.0 ps mean at SS with its port's driving cell (191 ps from its pin); top registers 508.1 ps mean, tile registers 505 to 537 ps with the final views (503.6 and 500 to 532 in run F); third top 515.3 ps mean, tiles 515.5 to 539.9 ps; seventh top, tiles' registers 502.6 to 534.1 ps; eighth top, clk 501.1 ps mean, tiles' registers 496.2 to 530.4 ps | `runs/tile_final.rst`, `runs/top_final.rst`, `runs/top_clock.rst`, `runs/tile_pins.rst`, `runs/top_repair.rst`, `runs/top_strip.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics; eighth top in sign-off, shift setup -230.5 ps at SS (+285.5 at TT), hold -416.3 to -458.6 ps, capture setup -303.0 ps at SS, hold -479.3 to -501.9 ps; ninth top, setup met in both, hold -1.7 to -25.3 ps on a few scan inputs | `runs/top_clock.rst` run F, `runs/top_strip.rst` |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
@@ -210,6 +221,19 @@ Open, each with its figure in `signoff/pending`:
   through a spine left full by the first route and stood at 2,734
   markers after 12 passes (`runs/top_eco_kept.rst`), so the whole
   reroute stays the default and the ECO costs a second detailed route.
+- The top rebuilt from a clean checkout (the eleventh top,
+  `runs/top_clean.rst`) repeats itself exactly through its global route
+  (-934.2 ps after repair, overflow 0), but its detailed route stood at
+  588 markers after pass 15 and 579 after pass 16, against the tenth
+  top's 68, nearly all of them in the first 3 um of the spine north of
+  the hub's channel. The cause of the difference from the tenth top was
+  not found. Two trials were not taken: the wake bus's delay queues
+  fenced into the hub (which had pushed them into the spine beside it)
+  halved the markers (316 after pass 16) but read 94 ps worse setup
+  and 234 ps worse hold at global route; spreading the crossing's cells
+  along the spine before the global route cost about 1 ns in detours.
+  The markers of both routes crowd the same band, under the supply
+  grid's M8 strap and beside its via stacks.
 - The top's whole sign-off run completed on the seventh top (51 minutes,
   14.1 GB for sign-off's own process); the first two attempts, on the
   first full pass, were stopped by the kernel's out-of-memory killer at
@@ -260,7 +284,7 @@ package `rumur`).
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation |
 | `make ir-maps` | the IR drop maps of both nets, both levels and both modes from the sign-off runs' node voltages |
-| `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; the tile's two sign-off runs go beside the top's build, and the top's two beside flat timing, with their logs in `build/signoff_logs`; not yet run whole as one target to its end (the first full pass ran its parts by hand, `runs/top_final.rst`) |
+| `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; the tile's two sign-off runs go beside the top's build, and the top's two beside flat timing, with their logs in `build/signoff_logs`; not yet run whole as one target to its end: the first full pass ran its parts by hand (`runs/top_final.rst`), and the rebuilds from a clean checkout reached the top's detailed route within a session (`runs/top_clean.rst`) |
 
 `runs/signoff.csv` holds the figures of the whole sign-off runs made with
 `signoff run --record`, which writes it; it is not edited by hand.
