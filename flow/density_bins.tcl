@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set x0 $env(X0); set x1 $env(X1); set y0 $env(Y0); set y1 $env(Y1); set st $env(STEP)
 set nx [expr {int(ceil(($x1-$x0)/$st))}]; set ny [expr {int(ceil(($y1-$y0)/$st))}]
-array set area {}; array set cnt {}
+array set area {}
 foreach inst [$block getInsts] {
   set m [$inst getMaster]
   if {[$m isBlock]} continue
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   for {set i $ix0} {$i <= $ix1} {incr i} { for {set j $iy0} {$j <= $iy1} {incr j} {
     set cx0 [expr {$x0+$i*$st}]; set cy0 [expr {$y0+$j*$st}]
     set ox [expr {min($bx1,$cx0+$st)-max($bx0,$cx0)}]; set oy [expr {min($by1,$cy0+$st)-max($by0,$cy0)}]
-    if {$ox>0 && $oy>0} { set k $i,$j; if {![info exists area($k)]} {set area($k) 0; set cnt($k) 0}; set area($k) [expr {$area($k)+$ox*$oy}]; incr cnt($k) }
+    if {$ox>0 && $oy>0} { set k $i,$j; if {![info exists area($k)]} {set area($k) 0}; set area($k) [expr {$area($k)+$ox*$oy}] }
   }}
 }
 puts -nonewline [format "%7s" "y\\x"]

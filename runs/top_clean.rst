@@ -14,7 +14,8 @@ CI on the same commits
 ======================
 
 ``.ci/run`` in a clean worktree of commit bec626c, with an empty HOME:
-16 passed, 0 failed, in 13 min 51 s.
+16 passed, 0 failed, in 13 min 51 s; of commit d861ae2, on the next
+machine: 16 passed, 0 failed, in 15 min 17 s.
 
 Clean rebuild
 =============
@@ -124,8 +125,9 @@ markers stood in the same crossing.
 
 The cells there were counted in 2 um bins by a short OpenROAD script,
 not committed then; the same count is now ``flow/density_bins.tcl``,
-which gives the figures of the later sections. After ``3_place`` the spine north of the hub (x = 116
-to 120 um, y = 226 to 234 um) is 61% to 100% full. After ``4_cts`` a
+which gives the figures of the later sections. After ``3_place`` the
+spine north of the hub (x = 116 to 120 um, y = 226 to 234 um) is 61% to
+100% full. After ``4_cts`` a
 window of 6 x 8 um (x = 114 to 120 um, y = 226 to 234 um) holds
 39.9 um2 of cells in its 48 um2 (83%), 256 cells, next to the supply
 grid's via stacks at x = 117.2 to 117.4 um. None of them belongs to a
@@ -163,9 +165,9 @@ hold buffers (0.90%). The top repeated the eleventh to its global route:
 -799.1 ps after the tree's legalisation, overflow 0, -988.8 ps before
 repair and -934.2 ps after, hold -40.4 ps, and a layout picture byte
 for byte ``crookston_iq_route_global_top11.png``. Both levels therefore
-rebuild exactly from committed files, and the difference from the tenth
-top lies in something the tenth top's build had that the committed
-files do not give.
+rebuild exactly from committed files; the tenth top's different figures
+must come from an input of its build that the committed files no longer
+give, which was not found.
 
 What fills the spine beside the hub
 ===================================
@@ -198,7 +200,8 @@ held 60% to 99%, fullest along its north row. On the tree-stage views
 the tree's legalised setup read -789.4 ps (30 um) and -829.9 ps (22 um)
 against -644.6 ps without the change; the worst paths of both were the
 history feed into dispatch's write-bus snoop, whose registers are not
-fenced and sat further from the north strip.
+fenced; with 22 um arms that path ran through a placer's buffer in the
+west strip.
 
 On the final views, with 30 um arms: overflow 0, setup -1,215.3 ps
 before repair and -1,028.6 ps after, TNS -2,605.7 ns, hold -274.7 ps
@@ -220,8 +223,8 @@ global route had no overflow but read -2,267.3 ps before repair and
 -1,963.5 ps after, TNS -2,867.7 ns, hold -121.6 ps: the worst path, from
 ``u_reserve`` through tile 0's grant record and the merges to a wake-bus
 queue register, holds single nets of 372 to 587 ps and slews of 1.1 to
-1.8 ns, which the router's detours give. Spreading the crossing's cells
-along the spine takes the routes' room at the spread's ends.
+1.8 ns, as detours give them. Which nets were detoured, and round
+what, was not traced.
 
 Detailed routes of the committed top and of trial B
 ===================================================
