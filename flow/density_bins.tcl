@@ -13,7 +13,9 @@ foreach name {DB X0 X1 Y0 Y1 STEP} {
 read_db $env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set x0 $env(X0); set x1 $env(X1); set y0 $env(Y0); set y1 $env(Y1); set st $env(STEP)
+# As reals, so that a window that is not a whole number of steps keeps its
+# last bin
+foreach {var name} {x0 X0 x1 X1 y0 Y0 y1 Y1 st STEP} { set $var [expr {double($::env($name))}] }
 set nx [expr {int(ceil(($x1-$x0)/$st))}]; set ny [expr {int(ceil(($y1-$y0)/$st))}]
 array set area {}
 foreach inst [$block getInsts] {

@@ -253,7 +253,7 @@ Trial B converged faster, to 316 markers after pass 16 against the
 committed top's 588 after pass 15, but rose to 2,019 in pass 17 and was
 stopped in pass 18; neither comes near the tenth top's 68 after pass 16.
 Where their markers stand (the router's marker reports after the pass
-named, counted in 3 um boxes):
+named, counted by ``scripts/marker_boxes.py`` in 3 um boxes):
 
 ===============================  ======================  ==================
                                  committed, pass 15      trial B, pass 16
