@@ -285,4 +285,6 @@ trial C's detours cost about 1 ns.
 The global route's pictures of the trials are
 ``runs/pictures/crookston_iq_route_global_top11_wake.png`` (trial B) and
 ``crookston_iq_route_global_top11_spread.png`` (trial C), beside the
-committed top's ``crookston_iq_route_global_top11.png``.
+committed top's ``crookston_iq_route_global_top11.png``. The two
+detailed routes were stopped before they wrote a database, so no picture
+of them exists.
