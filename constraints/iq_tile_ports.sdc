@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Budgets are times after the launching edge at SS, counted from the mean
-# clock arrival. The plan's loop split (120, 140, 270, 220, 250 ps) is
-# before derate, so each sum is scaled by 1.05 here, where the tile's own
-# cells carry the derate.
+# clock arrival. The figures of the specification's tile pin budgets
+# (section Tile pin budgets) are before derate, so each is scaled by 1.05
+# here, where the tile's own cells carry the derate.
 
 # Uncertainty and derates
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -50,8 +50,8 @@ required {req_out[*]}    126
 # Grants: request arrival plus 270 ps of age select.
 required {grant_valid[*] grant_info[*]} 557
 
-# Slot free bits and the load phase come from flops in the hub.
-arrives  {slot_free[*] load_phase[*]} 300
+# Slot free bits and the load phase come from flops in the hub: 260 ps.
+arrives  {slot_free[*] load_phase[*]} 273
 
 # Broadcasts: grant plus 220 ps of spine merge, hub and return.
 arrives  {bcast_valid[*] bcast_tag[*] bcast_vec[*]} 788
@@ -60,22 +60,29 @@ arrives  {bcast_valid[*] bcast_tag[*] bcast_vec[*]} 788
 # east edge and the M7 run to the farthest tile.
 arrives  {kill_vec[*] clear_vec[*]} 800
 
-# Flush is registered in the top.
-arrives  {flush_valid flush_rob[*]} 150
+# Flush is registered in the top: 300 ps.
+arrives  {flush_valid flush_rob[*]} 315
 
-# Write bus
-# Row 0 receives the bus at 350 ps from the allocate flops in the north
-# strip, and each tile passes it on within 100 ps (a buffer at each end of
-# 100 um of M5), so row 3 sees it at 650 ps.
-arrives  {wr_valid_in[*] wr_entry_in[*] wr_uop_in[*] wr_ready_in[*] wr_vec_in[*]} 650
-required {wr_valid_out[*] wr_entry_out[*] wr_uop_out[*] wr_ready_out[*] wr_vec_out[*]} 750
+# Write bus: arrives by 420 ps and passes through to the outputs in 60 ps,
+# so they are required by 480 ps.
+arrives  {wr_valid_in[*] wr_entry_in[*] wr_uop_in[*] wr_ready_in[*] wr_vec_in[*]} 441
+required {wr_valid_out[*] wr_entry_out[*] wr_uop_out[*] wr_ready_out[*] wr_vec_out[*]} 504
 
-# Payload chain
-# Row 0 places its payload on the chain by 450 ps, and each tile adds 100 ps,
-# so row 3 delivers at 750 ps and issue_out keeps about 300 ps for the south
-# channel, the merge of both columns, cancel and setup.
-arrives  {pay_in[*]}     350
-required {pay_out[*]}    450
+# Payload chain: pay_in arrives by 450 ps and passes through to pay_out in
+# 60 ps, so pay_out is required by 510 ps (535 after scaling, rounded down).
+arrives  {pay_in[*]}     473
+required {pay_out[*]}    535
+
+# The tile's own payload is on pay_out by 250 ps. Reason for the exception:
+# one output delay cannot hold both the chain's through time and the own
+# payload's earlier bound, so the paths from the tile's registers to pay_out
+# take this tighter bound in place of the one above. It counts from the
+# launching register's clock pin, as the budgets count from the mean
+# arrival, and subtracts pay_out's output delay, so its value is the own
+# budget plus that delay. It only tightens the paths it covers.
+set own_payload 262
+set_max_delay [expr {$own_payload + $period - $setup_margin - 535}] -ignore_clock_latency \
+  -from [all_registers -clock_pins] -to [get_ports {pay_out[*]}]
 
 # Credits
 required {free_out[*]}   200

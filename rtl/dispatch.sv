@@ -168,8 +168,10 @@ module dispatch
 
       assign hit = |record_hit;
 
+      // A source that rename sent ready has its value, and a record of its
+      // tag belongs to a later producer, so it takes no vector from it.
       assign snoop_ready[slot][source] = link_ready[slot][source] | (hit & ~masked);
-      assign snoop_vec[slot][source]   = masked ? '0 : hit_vec;
+      assign snoop_vec[slot][source]   = (masked | link_ready[slot][source]) ? '0 : hit_vec;
     end
   end
 
@@ -244,8 +246,11 @@ module dispatch
 
       assign killed = |(held_vec[slot][source] & kill_vec_q);
 
-      assign alloc_ready[slot][source] = (held_ready[slot][source] & ~killed) | (hit & ~held_masked[slot][source]);
-      assign alloc_vec[slot][source]   = (held_vec[slot][source] & ~clear_vec_q) | (held_masked[slot][source] ? '0 : hit_vec);
+      // A ready source keeps its readiness and vector against a later
+      // broadcast of its tag; only a kill of its own vector takes them.
+      assign alloc_ready[slot][source] = held_ready[slot][source] ? ~killed : (hit & ~held_masked[slot][source]);
+      assign alloc_vec[slot][source]   = (held_vec[slot][source] & ~clear_vec_q)
+                                         | ((held_masked[slot][source] | held_ready[slot][source]) ? '0 : hit_vec);
     end
   end
 

@@ -121,7 +121,7 @@ module ring_node
           spec_ctrl <= ring_in_data[3:0];
         end
       end else begin
-        ring_out_data <= ring_in_data;
+        ring_out_data <= '0;
       end
     end
   end
@@ -132,9 +132,12 @@ module ring_node
 
   // A new request starts as soon as the previous one is acknowledged. The
   // configuration copy changes only with the request toggle, and the core's
-  // hold register only before the acknowledge toggles, so both are stable
-  // when sampled.
+  // hold register only together with the acknowledge toggle, in reset too,
+  // so both are stable when sampled. The first transfer after a ring reset
+  // copies nothing: the core's hold register may still hold its power-up
+  // state then, since the core fills it only in answer to a request.
   logic                  request_toggle;
+  logic                  copy_armed;
   logic                  acknowledge_toggle;
   logic                  acknowledge_sync;
   logic [3:0]            config_copy;
@@ -149,6 +152,7 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       request_toggle  <= 1'b0;
+      copy_armed      <= 1'b0;
       config_copy     <= SPEC_DEFAULT;
       snapshot_level  <= '0;
       snapshot_issue  <= '0;
@@ -157,8 +161,11 @@ module ring_node
       snapshot_cancel <= '0;
     end else if (acknowledge_sync == request_toggle) begin
       request_toggle  <= ~request_toggle;
+      copy_armed      <= 1'b1;
       config_copy     <= spec_ctrl;
-      {snapshot_cancel, snapshot_flush, snapshot_miss, snapshot_issue, snapshot_level} <= hold;
+      if (copy_armed) begin
+        {snapshot_cancel, snapshot_flush, snapshot_miss, snapshot_issue, snapshot_level} <= hold;
+      end
     end
   end
 
@@ -174,15 +181,24 @@ module ring_node
     .q   (request_sync)
   );
 
+  // The core answers every request, in reset too, so the ring's copies
+  // follow the counters through a reset of any length. The acknowledge
+  // takes no reset: it follows the synchronised request, which the ring's
+  // reset sets, and hold changes only in a cycle in which it toggles. In
+  // reset the answer carries zero and the threshold stays at its default.
+  logic answer;
+
+  assign answer = request_sync != acknowledge_toggle;
+
   always_ff @(posedge clk) begin
+    acknowledge_toggle <= request_sync;
+    if (answer) begin
+      hold <= rst ? '0 : {cancel_count, flush_count, miss_count, issue_count, miss_level};
+    end
     if (rst) begin
-      acknowledge_toggle <= 1'b0;
-      spec_threshold     <= SPEC_DEFAULT;
-      hold               <= '0;
-    end else if (request_sync != acknowledge_toggle) begin
-      acknowledge_toggle <= request_sync;
-      spec_threshold     <= config_copy;
-      hold               <= {cancel_count, flush_count, miss_count, issue_count, miss_level};
+      spec_threshold <= SPEC_DEFAULT;
+    end else if (answer) begin
+      spec_threshold <= config_copy;
     end
   end
 

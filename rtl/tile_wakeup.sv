@@ -92,7 +92,13 @@ module tile_wakeup
     for (int bus = 0; bus < IQ_PORTS; bus++) begin
       match_vec |= {IQ_SPEC{match[bus]}} & vecs[bus*IQ_SPEC +: IQ_SPEC];
     end
-    if (|match) begin
+    // A ready source already has its value, so a later port broadcast of its tag belongs to another producer
+    // and leaves it as it is; only a kill of a slot in its own vector takes its readiness away. A load_wake
+    // match, which carries no vector, makes it ready with an empty vector, so the wakeup wins over a kill.
+    if (|match[IQ_BUSES-1:IQ_PORTS]) begin
+      ready_out = ready | ~|(match[IQ_PORTS-1:0] & killed);
+      vec_out   = ready ? '0 : match_vec & ~clear;
+    end else if (|match[IQ_PORTS-1:0] && !ready) begin
       ready_out = ~|(match[IQ_PORTS-1:0] & killed);
       vec_out   = match_vec & ~clear;
     end else begin

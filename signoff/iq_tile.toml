@@ -53,9 +53,11 @@ reason = "scan flops are swapped in and the chains stitched after placement; the
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# The tile's own budgets, from the loop split of the specification (section
-# 15): each input arrives at the time given, each output must leave by the
-# period less uncertainty less its output delay. Minimums are 0.
+# The tile's own budgets, from the specification's tile pin budgets (section
+# Tile pin budgets), scaled by 1.05 as in the tile's port constraints: each
+# input arrives at the time given, each output must leave by the period less
+# uncertainty less its output delay. Minimums are 0. The own payload's
+# earlier bound on pay_out is a path bound in the port constraints.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
@@ -67,7 +69,7 @@ input_ns = [0.0, 0.273]
 
 [[timing.port]]
 name     = ["slot_free*", "load_phase*"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.273]
 
 [[timing.port]]
 name     = ["bcast_*"]
@@ -79,15 +81,15 @@ input_ns = [0.0, 0.800]
 
 [[timing.port]]
 name     = ["flush_*"]
-input_ns = [0.0, 0.150]
+input_ns = [0.0, 0.315]
 
 [[timing.port]]
 name     = ["wr_*_in*"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.441]
 
 [[timing.port]]
 name     = ["pay_in*"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.473]
 
 [[timing.port]]
 name     = ["rst"]
@@ -115,11 +117,11 @@ output_ns = [0.0, 0.519]
 
 [[timing.port]]
 name      = ["wr_*_out*"]
-output_ns = [0.0, 0.326]
+output_ns = [0.0, 0.572]
 
 [[timing.port]]
 name      = ["pay_out*"]
-output_ns = [0.0, 0.626]
+output_ns = [0.0, 0.541]
 
 [[timing.port]]
 name      = ["free_out*"]
