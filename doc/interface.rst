@@ -197,12 +197,14 @@ cycle. The credit is on ``disp_credit`` within five cycles of that free, kill
 or drop, unless earlier credits are still pending. Once the scheduler has
 drained, rename holds exactly 80 credits.
 
-Credits are sent only while ``disp_link_up`` is high and the ``clk`` domain is
-out of reset. While ``disp_link_up`` is low, returned credits are kept in the
-pending count and none is lost. The pending count is 80 after reset, so the
-first 80 credits come back at four a cycle from the first cycle in which
-``disp_link_up`` is high (section 10). Dispatch is accepted whatever the level
-of ``disp_link_up``.
+``disp_credit`` is registered from ``disp_link_up`` of the cycle before and
+is zero while the ``clk`` domain is in reset. Credits can therefore arrive in
+the first cycle in which ``disp_link_up`` is low, and rename counts them.
+While ``disp_link_up`` is low, returned credits are kept in the pending count
+and none is lost. The pending count is 80 after reset, so the first 80
+credits come back at four a cycle from the cycle after the first cycle in
+which ``disp_link_up`` is high (section 10). Dispatch is accepted whatever the
+level of ``disp_link_up``.
 
 ``disp_link_up`` must be low whenever ``rst_n`` is low. Rename is reset with
 the core and raises ``disp_link_up`` only after both are out of reset. If
@@ -226,7 +228,9 @@ follows:
 A consumer dispatched earlier, with its ready bit low, is woken by the
 scheduler in every case. Rename gives a tag to a new op only after the tag's
 previous producer has retired, or, when that producer was killed by a flush in
-cycle F, to an op on the link from F + 1 on.
+cycle F, to an op on the link from F + 1 on. For this rule a producer has
+retired at the earliest in the cycle in which it is valid on ``issue_*``, and
+a load in the cycle of its hit status or of its ``load_wake``.
 
 Issue
 =====
@@ -304,8 +308,12 @@ Wakeup
 
 The load pipeline sends one ``load_wake`` for every load that misses or meets
 a conflict, and for every load issued with its ``issue_load_spec`` bit low. It
-sends none for a load that a flush has killed. A wakeup in cycle W is
-broadcast in W + 1. Both pipes may wake in one cycle.
+sends none for a load that a flush has killed, and none for a load with
+``dest_valid`` low, since a wakeup carrying its unused destination field could
+wake consumers of a live tag. The ``load_wake`` of a load that misses or meets
+a conflict comes no earlier than the cycle before its status. A load's
+``load_wake`` may come on either pipe. A wakeup in cycle W is broadcast in
+W + 1. Both pipes may wake in one cycle.
 
 Speculation
 -----------
@@ -416,15 +424,20 @@ Domain       While in reset                               After reset
 ===========  ===========================================  ==========================================
 ``clk``      ``disp_credit``, ``issue_valid``,            every entry free, miss counter and core
              ``issue_uop_*`` and ``issue_load_*`` are     counters zero, pending count 80, ring
-             zero. Dispatch, flush and load inputs are    unaffected, threshold at its default until
-             ignored. Ops in flight are lost.             the next transfer from the ring, within
-                                                          16 ring cycles
+             zero. Dispatch, flush and load inputs are    unaffected. The threshold is at its
+             ignored. Ops in flight are lost.             default until the core holds the ring's
+                                                          ``SPEC_CTRL``, within 16 ring cycles after
+                                                          the reset ends or after the last write of
+                                                          ``SPEC_CTRL``, whichever is later.
 ring         ``ring_out_valid`` and ``ring_out_data``     ``SPEC_CTRL`` is 0x0008 and reaches the
              are zero, ``ring_in_*`` is ignored, words    core within 20 ring cycles. The ring's
              on the ring are lost. The core keeps its     copies of the core registers are reset to
              threshold.                                   zero and refreshed within four ring
-                                                          cycles. A read before then may return
-                                                          zero or a value from before the reset.
+                                                          cycles. A read before then may return zero
+                                                          or a value from before the reset. Until
+                                                          eight ring cycles after the reset ends a
+                                                          read may also return the value that the
+                                                          register held when the reset began.
 ===========  ===========================================  ==========================================
 
 The first accepted access after each reset is as follows:
@@ -464,7 +477,7 @@ one cycle is listed below.
        before its dispatch cycle, in it, or later. An earlier broadcast is
        shown by ``src_ready`` under the readiness rule. A source that names
        the destination of an older op of its own dispatch group is not woken
-       by broadcasts made before its dispatch.
+       by broadcasts made before its dispatch or in its dispatch cycle.
    * - status of a load and dispatch of a consumer whose history match holds
        the load's slot
      - The status acts on the consumer. On a hit the source is ready and the

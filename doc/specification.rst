@@ -433,8 +433,10 @@ capture adds one to a pending count in ``dispatch``. The free reports are
 counted per tile in a stage of their own and then summed into the pending
 count, so a credit reaches ``disp_credit`` four cycles after its entry's free
 report. The pending count starts at 80 after reset. Each cycle it sends the
-lesser of itself and four, but only while ``disp_link_up`` is high. While
-``disp_link_up`` is low, returned credits stay pending and none is lost. Each
+lesser of itself and four when ``disp_link_up`` was high in the cycle before,
+since ``disp_credit`` is registered from it. Credits can therefore arrive in
+the first cycle in which ``disp_link_up`` is low, and rename counts them.
+While ``disp_link_up`` is low, returned credits stay pending and none is lost. Each
 entry's credit comes back exactly once. Dispatch held back by free entries
 follows the completion-queue rule of section 3.2 of *An In-Depth Analysis of
 the e500 Core*.
@@ -476,6 +478,14 @@ change the data until the toggle has been acknowledged, so every bit of one
 transfer comes from one cycle of the sending clock. A transfer completes
 about every four ring cycles, and a read returns a value at most 18 ring
 cycles old.
+
+The core answers every request, during a core reset too, when its answer
+carries zero counters. Its acknowledge and its hold register take no reset.
+The acknowledge follows the synchronised request, which the ring's reset
+sets, and the hold register changes only in the cycle in which the
+acknowledge toggles. The handshake therefore keeps its bound through a reset
+of either domain. The first transfer after a ring reset copies nothing,
+because the hold register may still hold its power-up state then.
 
 Clocks, modes and test
 ======================
@@ -576,7 +586,8 @@ Control registers take the synchronous reset. In the tile, the data
 registers that a valid bit qualifies have none, because an entry write sets
 them before they are read. These are the payload with its source tags, the
 ready bits and vectors, the own slot, the age rows and the port copy. In the
-top every register has a reset. The core reset drives more than 2,000
+top every register has a reset but the acknowledge and the hold register of
+the counter handshake. The core reset drives more than 2,000
 registers in the top alone, besides the tiles' reset pins, and the flow
 buffers it from the synchroniser as a tree.
 
@@ -585,8 +596,10 @@ issue outputs and ``disp_credit`` are zero and the dispatch, flush and load
 inputs are ignored. After it every entry is free, the miss counter and the
 core counters are zero and the pending count is 80. The ring keeps running,
 and ``SPEC_CTRL`` keeps its value. The core's copy of the threshold returns to
-the default at reset and takes the ring's value with the next transfer, within
-16 ring cycles after the reset ends.
+the default at reset. A transfer carries ``SPEC_CTRL`` as it stood when the
+transfer began, so the core holds the ring's value within 16 ring cycles
+after the reset ends or after the last write of ``SPEC_CTRL``, whichever is
+later.
 
 A reset of the ring domain alone returns ``SPEC_CTRL`` to its default, which
 reaches the core within 20 ring cycles after the reset ends. The scheduler
