@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.mk : scan maps, shift simulation and reset simulation
+# scan.mk : scan maps, shift, reset and crossing simulations
 # ============================================================================
 
 SCAN_BUILD := build/scan
@@ -16,6 +16,7 @@ SCAN_TRACE = openroad -no_init -exit flow/scan_trace.tcl
 .PHONY: scan-map scan-map-bad scan-map-ci scan-map-ci-bad
 .PHONY: scan-sim scan-sim-bad scan-sim-ci scan-sim-ci-bad
 .PHONY: reset-sim reset-sim-bad reset-sim-netlist
+.PHONY: crossing-sim crossing-sim-bad
 
 # $(call scan_trace,DB,TRACE) writes one level's trace and shows the log's end on failure.
 scan_trace = SCAN_DB=$(1) SCAN_TRACE=$(2) $(SCAN_TRACE) > $(2:.tsv=.log) 2>&1 || \
@@ -132,8 +133,9 @@ reset-sim-netlist:
 	python3 scripts/reset_sim.py --top-netlist $(RESET_TOP_NETLIST) --tile-netlist $(RESET_TILE_NETLIST) \
 	  --out $(SCAN_BUILD)/reset_netlist
 
-# The RTL with rst_n never asserted, and the RTL with the pending credit
-# count left without reset, must each fail.
+# The RTL with rst_n never asserted, the RTL with the pending credit count
+# left without reset, and the RTL whose ring copies its first transfer after
+# power-up must each fail.
 reset-sim-bad:
 	@mkdir -p $(SCAN_BUILD)/reset_bad
 	@if python3 scripts/reset_sim.py --rtl --case tests/cases/reset_core_unasserted.args \
@@ -147,3 +149,45 @@ reset-sim-bad:
 	  echo "reset_sim passed the RTL with the pending count unreset"; exit 1; \
 	fi
 	@grep -E "^UNKNOWN|FAIL" $(SCAN_BUILD)/reset_bad/unreset.log | head -4; echo "reset_sim failed the unreset register, as it must"
+	python3 tests/cases/ring_copy_first.py --out $(SCAN_BUILD)/reset_bad/ring_node.sv
+	@if python3 scripts/reset_sim.py --rtl --replace rtl/ring_node.sv=$(SCAN_BUILD)/reset_bad/ring_node.sv \
+	    --out $(SCAN_BUILD)/reset_bad > $(SCAN_BUILD)/reset_bad/first_copy.log 2>&1; then \
+	  echo "reset_sim passed the RTL whose ring copies its first transfer"; exit 1; \
+	fi
+	@grep -E "^READ 0x0[2-6] unknown" $(SCAN_BUILD)/reset_bad/first_copy.log || \
+	  { echo "reset_sim failed the first copy, but not on an unknown read"; exit 1; }
+	@echo "reset_sim failed the first copy, as it must"
+
+# ----------------------------------------------------------------------------
+# Counter crossing of ring_node
+# ----------------------------------------------------------------------------
+# Every bit of hold reaches the ring's snapshot after its own wire delay of
+# 50 to 1,050 ps, and the first core reset edge is swept across the ring's
+# transfer edge.
+CROSSING_BUILD := $(SCAN_BUILD)/crossing
+
+crossing-sim:
+	python3 scripts/crossing_sim.py --out $(CROSSING_BUILD)/rtl
+
+# The RTL that clears hold on core reset outside the handshake must fail on
+# a torn snapshot, and the RTL that leaves hold alone in reset on a stale one.
+CROSSING_BAD_SEEDS := 1,2,3
+
+crossing-sim-bad:
+	@mkdir -p $(CROSSING_BUILD)/bad
+	python3 tests/cases/ring_hold_reset.py --out $(CROSSING_BUILD)/bad/ring_node_hold.sv
+	@if python3 scripts/crossing_sim.py --rtl $(CROSSING_BUILD)/bad/ring_node_hold.sv --seeds $(CROSSING_BAD_SEEDS) \
+	    --out $(CROSSING_BUILD)/bad/hold > $(CROSSING_BUILD)/bad/hold.log 2>&1; then \
+	  echo "crossing_sim passed the RTL that clears hold on reset"; exit 1; \
+	fi
+	@grep -m 4 "^TORN" $(CROSSING_BUILD)/bad/hold.log || \
+	  { tail -5 $(CROSSING_BUILD)/bad/hold.log; echo "crossing_sim failed the cleared hold, but not on a torn snapshot"; exit 1; }
+	@echo "crossing_sim failed the cleared hold, as it must"
+	python3 tests/cases/ring_answer_reset.py --out $(CROSSING_BUILD)/bad/ring_node_answer.sv
+	@if python3 scripts/crossing_sim.py --rtl $(CROSSING_BUILD)/bad/ring_node_answer.sv --seeds $(CROSSING_BAD_SEEDS) \
+	    --out $(CROSSING_BUILD)/bad/answer > $(CROSSING_BUILD)/bad/answer.log 2>&1; then \
+	  echo "crossing_sim passed the RTL that leaves hold alone in reset"; exit 1; \
+	fi
+	@grep -m 4 "^STALE" $(CROSSING_BUILD)/bad/answer.log || \
+	  { tail -5 $(CROSSING_BUILD)/bad/answer.log; echo "crossing_sim failed the unchanged hold, but not on a stale snapshot"; exit 1; }
+	@echo "crossing_sim failed the unchanged hold, as it must"

@@ -33,13 +33,16 @@ signoff_step() {
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants at both levels, reset,
-# the bench on a bad ring node, the tile abstract on a stray ring wire
+# the ring node's counter crossing, the bench on a bad ring node, the tile
+# abstract on a stray ring wire
 # ----------------------------------------------------------------------------
 function_checks() {
   signoff_step top_function signoff/crookston_iq.toml --only lock,design,bench,coverage,mutants -j 6
   signoff_step tile_function signoff/iq_tile.toml --only lock,design -j 1
   step reset_sim make reset-sim
   step reset_sim_bad make reset-sim-bad
+  step crossing_sim make crossing-sim
+  step crossing_sim_bad make crossing-sim-bad
   step bench_bad make bench-bad
   step tile_abstract_bad make tile-abstract-bad
 }

@@ -81,7 +81,9 @@ def main():
     run_log = os.path.join(arguments.out, "run.log")
 
     start = time.time()
-    command = ["iverilog", "-g2012", "-s", "reset_tb", "-o", binary, BENCH] + files
+    # RTL names for the power-up check
+    defines = ["-DRTL"] if arguments.rtl else []
+    command = ["iverilog", "-g2012", "-s", "reset_tb", "-o", binary] + defines + [BENCH] + files
     with open(compile_log, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -96,7 +98,8 @@ def main():
     with open(run_log) as log:
         lines = [line.rstrip() for line in log]
     for line in lines:
-        if line.startswith(("SETTINGS", "UNKNOWN", "OUTPUTS", "CREDITS", "SAMPLES", "RESET SIM")):
+        if line.startswith(("SETTINGS", "POWERUP", "ORDER", "UNKNOWN", "READ", "OUTPUTS", "CREDITS", "SAMPLES",
+                            "RESET SIM")):
             print(line)
     print(f"reset_sim: compile {compiled:.0f} s, total {time.time() - start:.0f} s, log {run_log}")
 
@@ -104,7 +107,7 @@ def main():
         fail(f"vvp exited with {result.returncode}")
     verdicts = [line for line in lines if line.startswith("RESET SIM")]
     if verdicts != ["RESET SIM PASS"]:
-        fail("an output was unknown, or the bench gave no verdict")
+        fail("an output or ring read was unknown or wrong, the power-up state or order was off, or no verdict")
     print("reset_sim: PASS")
 
 

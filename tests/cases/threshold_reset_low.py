@@ -10,8 +10,8 @@
 import argparse
 import sys
 
-RESET_LINE = "spec_threshold     <= SPEC_DEFAULT;"
-BAD_LINE   = "spec_threshold     <= 4'd3;"
+RESET_LINE = "spec_threshold <= SPEC_DEFAULT;"
+BAD_LINE   = "spec_threshold <= 4'd3;"
 
 
 def main():
