@@ -115,9 +115,12 @@ foreach iterm [[$block findInst u_tile_0] getITerms] {
   if {[llength $buffers]} { remove_buffers {*}$buffers }
   set root [$iterm getNet]
   lassign [[driver_of $root] getLocation] x y
+  # The buffer and its net take different names: insert_buffer gives both the
+  # same numeric suffix, and a netlist cannot hold a wire and an instance of
+  # one name.
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$root getName] -load_pins [get_pins u_tile_*/$pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name ${kind}_${bit}_tiles -net_name ${kind}_${bit}_tiles
+    -buffer_name ${kind}_${bit}_split -net_name ${kind}_${bit}_tiles
   incr split
 }
 utl::info FLW 57 "$split kill and clear bits split off for the tiles"
