@@ -991,18 +991,24 @@ wakeup        consumers dispatched 0 to 11 cycles after one-cycle, multi-cycle
               tile dispatched in the cycle of a ``load_wake`` on either pipe
 loads         back-to-back loads with alternating statuses, conflicts, the miss
               counter across the threshold both ways, a miss while a second-level
-              dependent is granted, and a hit on each slot in the cycle in which
-              a broadcast brings that slot to consumers in almost every entry
+              dependent is granted, a hit on each slot in the cycle in which
+              a broadcast brings that slot to consumers in almost every entry,
+              ready sources that name a tag broadcast later by another
+              producer, and a ``load_wake`` in the cycle before its miss
 starve        a stream of multi-cycle ops and loads sharing a port with one older
               one-cycle op
 flush         a flush in every stage and at the boundary, then all 80 entries
               filled, and a group of four written into the only four free
               entries of a full scheduler
 reset         each domain's reset alone in mid-traffic, and an access in the first
-              cycle after it, then a reset and one group of ops in ``capture``
-ring          every register, hop counts, forwarding, counter reads
+              cycle after it, core resets of 300 to 500 cycles at nine phases
+              of the counter handshake with counter reads during and after
+              them, then a reset and one group of ops in ``capture``
+ring          every register, hop counts, forwarding, counter reads, zero data
+              on idle ring cycles
 linkup        ``disp_link_up`` held low after reset, then raised
-random        mixed traffic with flushes, misses and conflicts
+random        mixed traffic with flushes, misses, conflicts and unused sources that
+              name live tags
 shift         4,680 cycles of ``shift`` from power-up, activity for power and IR
               drop in ``shift``
 ============  ===================================================================

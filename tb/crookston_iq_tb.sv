@@ -22,11 +22,12 @@ module crookston_iq_tb;
   localparam int CREDIT_DUE   = 5;
   localparam int GATE_DELAY   = 100000;
   localparam int LOG          = 512;
-  localparam int READ_RING    = 16;
+  localparam int READ_RING    = 18;
   localparam real COUNT_NS    = 4.5;
   localparam real RING_NS     = 10.0;
   localparam real WRITE_NS    = 180.0;
   localparam real RESET_NS    = 220.0;
+  localparam real CORE_NS     = 165.0;
   localparam real FOREVER_NS  = 1.0e15;
 
   localparam int ST_QUEUED    = 0;
@@ -212,8 +213,12 @@ module crookston_iq_tb;
     int           force_status;
     int           wake_delay;
     int           wake_pipe;
+    bit           wake_early;
     int           want_slot;
     int           want_dest;
+    int           name_op [3];
+    int           name_tag [3];
+    bit           newest_tag;
     int           plan_bcast;
     logic [56:0]  info;
 
@@ -225,6 +230,8 @@ module crookston_iq_tb;
     logic [8:0]   src [3];
     bit           src_ready [3];
     int           src_op [3];
+    bit           src_woken [3];
+    logic [11:0]  src_vec [3];
     logic [109:0] uop;
 
     int           state;
@@ -249,10 +256,8 @@ module crookston_iq_tb;
     int           status_cycle;
     int           wake_cycle;
     bit           needs_wake;
-    int           refcount;
     int           finish_cycle;
     bit           tag_released;
-    bit           refs_dropped;
 
     function new();
       id           = NONE;
@@ -264,6 +269,10 @@ module crookston_iq_tb;
         src[s]       = '0;
         src_ready[s] = 1'b1;
         src_op[s]    = NONE;
+        src_woken[s] = 1'b0;
+        src_vec[s]   = '0;
+        name_op[s]   = NONE;
+        name_tag[s]  = NONE;
       end
       min_cycle    = 0;
       exact        = 1'b0;
@@ -271,8 +280,10 @@ module crookston_iq_tb;
       force_status = 0;
       wake_delay   = NONE;
       wake_pipe    = NONE;
+      wake_early   = 1'b0;
       want_slot    = NONE;
       want_dest    = NONE;
+      newest_tag   = 1'b0;
       plan_bcast   = NONE;
       info         = '0;
       dispatched   = 1'b0;
@@ -303,10 +314,8 @@ module crookston_iq_tb;
       status_cycle = NONE;
       wake_cycle   = NONE;
       needs_wake   = 1'b0;
-      refcount     = 0;
       finish_cycle = NEVER;
       tag_released = 1'b0;
-      refs_dropped = 1'b0;
     endfunction
   endclass
 
@@ -562,6 +571,7 @@ module crookston_iq_tb;
       end
     end
     id = mk(port, lat, deps[0], deps[1], deps[2], (lat == 3) ? 1'b1 : chance(90));
+    ops[id].newest_tag = ops[id].info[56];
     if (ops[id].dest_valid) begin
       recent.push_back(id);
       if (recent.size() > window) void'(recent.pop_front());
@@ -602,14 +612,6 @@ module crookston_iq_tb;
     ready_next.delete();
   endfunction
 
-  function automatic void drop_refs(Op op);
-    if (op.refs_dropped) return;
-    op.refs_dropped = 1'b1;
-    for (int s = 0; s < 3; s++) begin
-      if (op.src_op[s] != NONE) ops[op.src_op[s]].refcount--;
-    end
-  endfunction
-
   function automatic void finish(Op op, int n);
     if (op.finish_cycle == NEVER || n > op.finish_cycle) op.finish_cycle = n;
   endfunction
@@ -621,6 +623,21 @@ module crookston_iq_tb;
     return int'(9'(next_rob - oldest.rob));
   endfunction
 
+  // The tag field of an unused source is free. Besides architectural tags it names tag 0, the op's own
+  // destination or the destination of a recent op, which later broadcasts must leave ready.
+  function automatic logic [8:0] unused_tag(Op op, int s, int unsigned pick);
+    int recent_holders = (tag_holders.size() < 8) ? tag_holders.size() : 8;
+    if (op.name_op[s] != NONE) return ops[op.name_op[s]].dest;
+    if (op.name_tag[s] != NONE) return 9'(op.name_tag[s]);
+    case ((pick >> 8) % 8)
+      0: return 9'd0;
+      1: if (op.dest_valid) return op.dest;
+      2, 3: if (recent_holders > 0) return ops[tag_holders[tag_holders.size() - 1 - (pick >> 12) % recent_holders]].dest;
+      default: ;
+    endcase
+    return arch_tags[pick % ARCH_TAGS];
+  endfunction
+
   function automatic void dispatch_op(Op op, int n);
     int d;
     Op  producer;
@@ -628,8 +645,10 @@ module crookston_iq_tb;
     op.disp_cycle = n;
     op.rob        = next_rob;
     next_rob      = next_rob + 9'd1;
+
+    // destination, the oldest free tag or the one freed last
     if (op.dest_valid) begin
-      op.dest = 9'(free_tags[0]);
+      op.dest = 9'(op.newest_tag ? free_tags[free_tags.size() - 1] : free_tags[0]);
       foreach (free_tags[i]) begin
         if (free_tags[i] == op.want_dest) begin
           op.dest = 9'(op.want_dest);
@@ -637,24 +656,30 @@ module crookston_iq_tb;
           break;
         end
       end
-      if (op.dest != op.want_dest) void'(free_tags.pop_front());
+      if (op.dest != op.want_dest) begin
+        if (op.newest_tag) void'(free_tags.pop_back());
+        else void'(free_tags.pop_front());
+      end
       rtag_ready[op.dest] = 1'b0;
       tag_holders.push_back(op.id);
     end else begin
       op.dest = 9'(rnd());
     end
+
+    // sources
     for (int s = 0; s < 3; s++) begin
       d = op.dep[s];
-      op.src_op[s] = NONE;
+      op.src_op[s]    = NONE;
       op.src_ready[s] = 1'b1;
-      op.src[s] = arch_tags[rnd_range(0, ARCH_TAGS - 1)];
+      op.src_woken[s] = 1'b0;
+      op.src_vec[s]   = '0;
+      op.src[s]       = unused_tag(op, s, rnd());
       if (d != NONE) begin
         producer = ops[d];
         if (producer.dispatched && !producer.flushed && producer.dest_valid && !producer.tag_released) begin
           op.src[s] = producer.dest;
           op.src_ready[s] = rtag_ready[producer.dest];
           op.src_op[s] = d;
-          producer.refcount++;
         end
       end
     end
@@ -680,18 +705,18 @@ module crookston_iq_tb;
   // Scheduler model
   // ==========================================================================
 
+  // Each source keeps its own readiness and vector. tag_valid and tag_vec hold the last broadcast of each tag,
+  // which a source takes when it enters and rename does not yet show the tag ready.
   function automatic bit op_ready(Op op);
     for (int s = 0; s < 3; s++) begin
-      if (!op.src_ready[s] && !tag_valid[op.src[s]]) return 1'b0;
+      if (!op.src_ready[s] && !op.src_woken[s]) return 1'b0;
     end
     return 1'b1;
   endfunction
 
   function automatic logic [11:0] op_vector(Op op);
     logic [11:0] v = '0;
-    for (int s = 0; s < 3; s++) begin
-      if (!op.src_ready[s]) v |= tag_vec[op.src[s]];
-    end
+    for (int s = 0; s < 3; s++) v |= op.src_vec[s];
     return v;
   endfunction
 
@@ -832,7 +857,6 @@ module crookston_iq_tb;
     op.flushed = 1'b1;
     set_free(op, n - 1, n + CREDIT_DUE + int'(!on_link));
     finish(op, n);
-    drop_refs(op);
     release_killed(op);
   endfunction
 
@@ -915,7 +939,7 @@ module crookston_iq_tb;
 
     if (hits == '0 && kills == '0) return;
 
-    // kill and clear on the tag state
+    // kill and clear on the tag state and on every source
     for (int t = 0; t < TAGS; t++) begin
       if (tag_vec[t] == '0) continue;
       if ((tag_vec[t] & kills) != '0) begin
@@ -923,6 +947,17 @@ module crookston_iq_tb;
         tag_vec[t]   = '0;
       end else begin
         tag_vec[t] = tag_vec[t] & ~hits;
+      end
+    end
+    foreach (live[i]) begin
+      op = ops[live[i]];
+      for (int s = 0; s < 3; s++) begin
+        if ((op.src_vec[s] & kills) != '0) begin
+          op.src_woken[s] = 1'b0;
+          op.src_vec[s]   = '0;
+        end else begin
+          op.src_vec[s] = op.src_vec[s] & ~hits;
+        end
       end
     end
 
@@ -988,6 +1023,16 @@ module crookston_iq_tb;
       end
       tag_valid[bq[i].tag] = 1'b1;
       tag_vec[bq[i].tag]   = bq[i].vec;
+
+      // a source that is ready keeps its value and vector
+      foreach (live[k]) begin
+        op = ops[live[k]];
+        for (int s = 0; s < 3; s++) begin
+          if (op.src_ready[s] || op.src_woken[s] || op.src[s] != bq[i].tag) continue;
+          op.src_woken[s] = 1'b1;
+          op.src_vec[s]   = bq[i].vec;
+        end
+      end
     end
     bq = kept;
   endfunction
@@ -1004,6 +1049,11 @@ module crookston_iq_tb;
       if (last_flush_cycle == n - 1 && rob_younger(op.rob, last_flush_rob)) boundary_ops++;
       op.state = ST_WAIT;
       live.push_back(op.id);
+      for (int s = 0; s < 3; s++) begin
+        if (op.src_ready[s]) continue;
+        op.src_woken[s] = tag_valid[op.src[s]];
+        op.src_vec[s]   = tag_vec[op.src[s]];
+      end
       if (op.dest_valid) begin
         tag_valid[op.dest] = 1'b0;
         tag_vec[op.dest]   = '0;
@@ -1037,7 +1087,6 @@ module crookston_iq_tb;
       op.lost    = 1'b1;
       op.flushed = 1'b1;
       op.state   = ST_FLUSHED;
-      drop_refs(op);
     end
     for (int i = 0; i < op_count; i++) begin
       op = ops[i];
@@ -1110,6 +1159,7 @@ module crookston_iq_tb;
     op.needs_wake = (op.spec == 0) || (st != HIT);
     if (!op.needs_wake) return;
     if (st == HIT) w = n + ((op.wake_delay >= 1 && op.wake_delay <= 3) ? op.wake_delay : rnd_range(1, 3));
+    else if (op.wake_early) w = n + 2;
     else if (op.wake_delay >= 1) w = n + 3 + op.wake_delay;
     else w = n + 3 + ((st == MISS) ? rnd_range(4, 24) : rnd_range(1, 6));
     wake_q.push_back('{cycle: w, op: op.id});
@@ -1136,7 +1186,6 @@ module crookston_iq_tb;
     // The load pipeline stops with rename when rst_n falls, so statuses due in the last two running
     // cycles are never sent and the exact prediction alone applies there.
     if (env_active(n)) check_dependences(op, n);
-    drop_refs(op);
     if (op.lat != 3) begin
       if (op.dest_valid && !op.flushed) ready_next.push_back(int'(op.dest));
       finish(op, n);
@@ -1409,7 +1458,9 @@ module crookston_iq_tb;
       rst_n            = 1'b1;
       link_from        = n + link_delay;
       burst_from       = NEVER;
-      threshold_settle($realtime + RESET_NS);
+
+      // The ring's threshold is held from 16 ring cycles after the reset ends, about 3 ns after this edge.
+      threshold_settle($realtime + CORE_NS);
     end
     // rename is reset with the core, so the link is low whenever rst_n is
     disp_link_up = link_up_want && rst_n && n >= link_from;
@@ -1459,11 +1510,12 @@ module crookston_iq_tb;
       fail($sformatf("credit returned early: rename holds %0d with %0d entries still busy", credits_held, busy));
     end
 
-    // tags come back after every reader has issued
+    // Tags come back once their producer has retired, even while a consumer that has its value still waits
+    // on another source, so that a later producer of the tag meets that consumer.
     keep.delete();
     foreach (tag_holders[i]) begin
       op = ops[tag_holders[i]];
-      if (op.finish_cycle != NEVER && op.refcount == 0 && n >= op.finish_cycle + TAG_GUARD) begin
+      if (op.finish_cycle != NEVER && n >= op.finish_cycle + TAG_GUARD) begin
         if (!op.tag_released) free_tags.push_back(int'(op.dest));
         op.tag_released = 1'b1;
       end else keep.push_back(tag_holders[i]);
@@ -1556,7 +1608,7 @@ module crookston_iq_tb;
     end
   endfunction
 
-  // A counter read returns a value that the register held in one core cycle of the last 16 ring
+  // A counter read returns a value that the register held in one core cycle of the last 18 ring
   // cycles, and successive reads of one register never go back in time.
   function automatic bit log_match(int kind, int v, int idx);
     if (kind == 6) return v >= log_value[6][idx] && v <= log_cancel_hi[idx];
@@ -1615,9 +1667,10 @@ module crookston_iq_tb;
   endfunction
 
   always @(negedge ring_clk) begin
-    int    r;
-    int    idx;
-    word_t w;
+    int          r;
+    int          idx;
+    word_t       w;
+    logic [15:0] junk;
     if (started && !failed) begin
       r   = rcyc;
       idx = r % 4;
@@ -1628,6 +1681,9 @@ module crookston_iq_tb;
       end else if (ring_runs(r - 1)) begin
         if (ring_out_valid != rexp_valid[idx]) begin
           fail($sformatf("ring_out_valid %0d, expected %0d", ring_out_valid, rexp_valid[idx]));
+        end
+        if (!ring_out_valid && ring_out_data != '0) begin
+          fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
         end
         if (rexp_valid[idx]) begin
           ring_words_checked++;
@@ -1661,13 +1717,15 @@ module crookston_iq_tb;
         threshold_settle($realtime + RESET_NS);
       end
 
-      // drive
-      w = ring_word(1'b0, junk_idle ? 16'(rnd()) : '0);
+      // drive, with a non-zero word on ring_in_data in every idle cycle
+      junk = junk_idle ? 16'(rnd()) : 16'(r * 40503) ^ 16'hF604;
+      w = ring_word(1'b0, junk);
       if (ring_force.size() > 0) w = ring_force.pop_front();
       else if (rrst_y != NEVER && r >= rrst_y + 2 && ring_q.size() > 0) w = ring_q.pop_front();
       else if (ring_junk && r >= rrst_x + 2 && r <= rrst_y + 1) begin
         w = ring_word(1'b1, (r % 2 == 0) ? ring_header(1, 0, 1) : 16'h0000);
       end
+      if (!w.valid) w.data = (junk == '0) ? 16'hF604 : junk;
       ring_in_valid = w.valid;
       ring_in_data  = w.data;
 
@@ -2813,6 +2871,193 @@ module crookston_iq_tb;
     random_traffic(500, 3, 40, 70);
   endtask
 
+  // ==========================================================================
+  // Ready sources and later broadcasts of their tags
+  // ==========================================================================
+
+  // A speculative load whose unused source names its own destination misses. The load is done at its status,
+  // so it issues once and its credit is back within five cycles of the status.
+  task automatic own_tag_round(int pipe, int s, bit conflict);
+    int d0;
+    int l;
+    settle();
+    d0 = cyc + 1;
+    l = mk(2 + pipe, 3);
+    ops[l].force_status = conflict ? CONFLICT : MISS;
+    ops[l].wake_delay   = 2 + s;
+    ops[l].name_op[s]   = l;
+    plan_op(l, d0, s, 1'b1);
+    wait_idle(200);
+    if (ops[l].grant_cycle != d0 + 2 || ops[l].spec != 1 || ops[l].status_cycle != d0 + 7) begin
+      fail("bench: load naming its own destination off plan");
+    end
+  endtask
+
+  // A speculative load L on the link in cycle 0 broadcasts in 5 and misses in 7. An op whose sources are all
+  // ready, one of them an unused source that names L's destination, goes in from cycle 3 to 9, so that L's
+  // broadcast and miss meet it in its entry, in its write cycle, in AL, in DI or in the history. Nothing holds
+  // it back, so it issues exactly four cycles after it enters.
+  task automatic ready_name_round(int pipe, int entry);
+    int d0;
+    int l;
+    int x;
+    settle();
+    d0 = cyc + 1;
+    l = mk(2 + pipe, 3);
+    ops[l].force_status = MISS;
+    ops[l].wake_delay   = 20;
+    plan_op(l, d0, 0, 1'b1);
+    x = mk((entry + pipe) % 2, 0);
+    ops[x].name_op[entry % 3] = l;
+    plan_op(x, d0 + entry, (entry + pipe) % 4, 1'b1);
+    wait_idle(300);
+    if (ops[l].grant_cycle != d0 + 2 || ops[l].spec != 1 || ops[l].status_cycle != d0 + 7) begin
+      fail("bench: load of a named destination off plan");
+    end
+    if (ops[x].issue_cycle != ops[x].disp_cycle + 4) begin
+      fail($sformatf("op %0d with ready sources entered in %0d and issued in %0d", x, ops[x].disp_cycle,
+                     ops[x].issue_cycle));
+    end
+  endtask
+
+  // C waits for a load W that misses, and its unused source names a free tag X. Rename gives X to Q, a
+  // dependent of a speculative load L, which broadcasts X with L's slot. L misses, and a flush at L kills Q,
+  // so X is never broadcast again. C is granted two cycles after W's wakeup.
+  task automatic free_tag_round(int s);
+    int d0;
+    int x;
+    int w;
+    int c;
+    int l;
+    int q;
+    int deps [3];
+    settle();
+    d0 = cyc + 1;
+    x = free_tags[free_tags.size() / 2];
+    w = mk(3, 3);
+    ops[w].force_status = MISS;
+    ops[w].wake_delay   = 59;
+    plan_op(w, d0, 0, 1'b1);
+    for (int k = 0; k < 3; k++) deps[k] = NONE;
+    deps[s] = w;
+    c = mk(1, 0, deps[0], deps[1], deps[2]);
+    ops[c].name_tag[(s + 1) % 3] = x;
+    plan_op(c, d0, 1, 1'b0);
+    l = mk(2, 3);
+    ops[l].force_status = MISS;
+    ops[l].wake_delay   = 10;
+    plan_op(l, d0 + 4, 0, 1'b1);
+    q = mk(0, 0, l);
+    ops[q].want_dest = x;
+    plan_op(q, d0 + 5, 0, 1'b1);
+    wait_dispatched(l);
+    flush_plan_cycle = d0 + 13;
+    flush_plan_rob   = ops[l].rob;
+    wait_idle(300);
+    wait_cycles(3);
+    if (ops[q].dest != 9'(x) || ops[q].first_grant != d0 + 10 || !ops[q].flushed || ops[l].status_cycle != d0 + 11 ||
+        ops[w].wake_cycle != d0 + 66) begin
+      fail("bench: free tag round off plan");
+    end
+    if (ops[c].grant_cycle != d0 + 68 || ops[c].issue_cycle != d0 + 70) begin
+      fail($sformatf("bench: consumer %0d of the free tag round granted in %0d, issued in %0d, planned %0d", c,
+                     ops[c].grant_cycle, ops[c].issue_cycle, d0 + 68));
+    end
+  endtask
+
+  // P's destination D goes to Q once P has retired, while C, which has P's value, waits for a load W that
+  // misses. C is dispatched after P's issue with the source ready, or with P and woken by P's broadcast. Q is
+  // a dependent of a speculative load L and broadcasts D with L's slot, L misses and a flush at L kills Q.
+  // C is granted two cycles after W's wakeup.
+  task automatic retired_tag_round(bit woken, int s);
+    int d0;
+    int p;
+    int w;
+    int c;
+    int l;
+    int q;
+    int deps [3];
+    settle();
+    d0 = cyc + 1;
+    p = mk(0, 0);
+    plan_op(p, d0, 0, 1'b1);
+    w = mk(3, 3);
+    ops[w].force_status = MISS;
+    ops[w].wake_delay   = 73;
+    plan_op(w, d0, 1, 1'b0);
+    for (int k = 0; k < 3; k++) deps[k] = NONE;
+    deps[s]           = p;
+    deps[(s + 1) % 3] = w;
+    c = mk(1, 0, deps[0], deps[1], deps[2]);
+    plan_op(c, woken ? d0 : d0 + 6, woken ? 2 : 0, !woken);
+    l = mk(2, 3);
+    ops[l].force_status = MISS;
+    ops[l].wake_delay   = 10;
+    plan_op(l, d0 + 22, 0, 1'b1);
+    q = mk(0, 0, l);
+    plan_op(q, d0 + 22, 1, 1'b0);
+    wait_dispatched(c);
+    ops[q].want_dest = int'(ops[p].dest);
+    wait_dispatched(l);
+    flush_plan_cycle = d0 + 31;
+    flush_plan_rob   = ops[l].rob;
+    wait_idle(300);
+    wait_cycles(3);
+    if (ops[c].src_ready[s] == woken || ops[c].src_op[s] != p) fail("bench: consumer of the retired tag round off plan");
+    if (ops[q].dest != ops[p].dest || ops[q].first_grant != d0 + 28 || !ops[q].flushed || ops[l].status_cycle != d0 + 29 ||
+        ops[w].wake_cycle != d0 + 80) begin
+      fail("bench: retired tag round off plan");
+    end
+    if (ops[c].grant_cycle != d0 + 82 || ops[c].issue_cycle != d0 + 84) begin
+      fail($sformatf("bench: consumer %0d of the retired tag round granted in %0d, issued in %0d, planned %0d", c,
+                     ops[c].grant_cycle, ops[c].issue_cycle, d0 + 82));
+    end
+  endtask
+
+  // A speculative load L misses, and its load_wake comes in the cycle before the status, so that the wakeup
+  // broadcast and the kill meet on the sources that L's own broadcast woke. The wakeup wins: the consumers,
+  // whose grant the kill removes, are granted again in the cycle after the status.
+  task automatic wake_kill_round(int pipe);
+    int d0;
+    int l;
+    int first;
+    settle();
+    d0 = cyc + 1;
+    l = mk(2 + pipe, 3);
+    ops[l].force_status = (pipe == 0) ? MISS : CONFLICT;
+    ops[l].wake_early   = 1'b1;
+    plan_op(l, d0, 0, 1'b1);
+    first = op_count;
+    for (int k = 1; k < 4; k++) begin
+      void'(mk((k == 3) ? 3 - pipe : k - 1, 0, (k == 1) ? l : NONE, (k == 2) ? l : NONE, (k == 3) ? l : NONE));
+      plan_op(op_count - 1, d0, k, 1'b0);
+    end
+    wait_idle(200);
+    wait_cycles(3);
+    if (ops[l].grant_cycle != d0 + 2 || ops[l].spec != 1 || ops[l].wake_cycle != d0 + 6 || ops[l].status_cycle != d0 + 7) begin
+      fail("bench: load of the wakeup and kill round off plan");
+    end
+    for (int id = first; id < op_count; id++) begin
+      if (ops[id].first_grant != d0 + 6 || ops[id].grant_cycle != d0 + 8 || ops[id].issue_cycle != d0 + 10) begin
+        fail($sformatf("op %0d woken and killed in one cycle granted first in %0d and last in %0d, planned %0d and %0d",
+                       id, ops[id].first_grant, ops[id].grant_cycle, d0 + 6, d0 + 8));
+      end
+    end
+  endtask
+
+  task automatic ready_name_rounds();
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int s = 0; s < 3; s++) own_tag_round(pipe, s, (pipe + s) % 2 == 1);
+      for (int entry = 3; entry <= 9; entry++) ready_name_round(pipe, entry);
+    end
+    for (int s = 0; s < 3; s++) free_tag_round(s);
+    for (int s = 0; s < 2; s++) begin
+      retired_tag_round(1'b0, s);
+      retired_tag_round(1'b1, s + 1);
+    end
+    for (int pipe = 0; pipe < 2; pipe++) wake_kill_round(pipe);
+  endtask
+
   task automatic test_loads();
     int l;
     int a;
@@ -2915,6 +3160,9 @@ module crookston_iq_tb;
     if (cancel_rd == 0 || cancel_al == 0) begin
       fail($sformatf("bench: kills reached RD %0d and grants %0d times", cancel_rd, cancel_al));
     end
+
+    // ready sources that name the tags of later producers
+    ready_name_rounds();
 
     // mixed loads
     hit_pct  = 60;
@@ -3052,6 +3300,50 @@ module crookston_iq_tb;
     end
   endtask
 
+  // A core reset of hold cycles (33 to 55 ring cycles) follows traffic that leaves the counters and the miss
+  // level above zero. rst_n falls in a ring cycle modulo 3 and a core cycle within it that phase gives, so that
+  // nine phases meet the counter handshake every 3.3 ns of its period of three ring cycles. The counters are read
+  // from 23 ring cycles into the reset, when every value from before it is too old, and again from gap ring
+  // cycles before it ends.
+  task automatic long_reset_round(int hold, int phase, int gap);
+    int start;
+    int ring_start;
+    int mark;
+    int id;
+
+    // counters and miss level above zero
+    random_traffic(20, 4, 50, 50);
+    for (int i = 0; i < 4; i++) begin
+      id = mk(2 + i % 2, 3);
+      ops[id].force_status = MISS;
+      ops[id].wake_delay   = 40;
+    end
+    while (ops[id].status_cycle == NONE) wait_cycles(1);
+    if (level_cur == 0) fail("bench: miss level zero before the long reset");
+
+    // reads well into the reset
+    mark = rcyc;
+    while (rcyc == mark || rcyc % 3 != phase % 3) wait_cycles(1);
+    wait_cycles(1 + 3 * (phase / 3));
+    core_reset_req = 1'b1;
+    start = cyc;
+    wait_cycles(3);
+    gen_q.delete();
+    recent.delete();
+    ring_start = rcyc;
+    while (rcyc < ring_start + 23) wait_cycles(1);
+    counter_reads(5);
+
+    // reads as it ends
+    while (cyc < start + hold - 9 * gap) wait_cycles(1);
+    counter_reads(5);
+    while (cyc < start + hold) wait_cycles(1);
+    core_release_req = 1'b1;
+    wait_cycles(1);
+    while (burst_from == NEVER) wait_cycles(1);
+    wait_credits(200);
+  endtask
+
   task automatic test_reset();
     int id;
     int spec_mark;
@@ -3111,6 +3403,13 @@ module crookston_iq_tb;
     spec_mark = loads_spec;
     random_traffic(300, 4, 60, 50);
     if (loads_spec == spec_mark) fail("no speculative load after the ring reset restored SPEC_CTRL");
+
+    // Long core resets at several lengths and phases against the ring, with speculation off. Loads from 16 ring
+    // cycles after the last reset must follow SPEC_CTRL, and before that either it or the default.
+    ring_send(1, 0, 1, 16'h0000);
+    ring_drain();
+    for (int phase = 0; phase < 9; phase++) long_reset_round((phase == 4) ? 500 : 300 + 9 * phase, phase, phase % 4);
+    random_traffic(200, 4, 60, 50);
   endtask
 
   task automatic test_ring();
@@ -3720,7 +4019,7 @@ module crookston_iq_tb;
       "loads":    max_cycles = 14000;
       "starve":   max_cycles = 2500;
       "flush":    max_cycles = 6000;
-      "reset":    max_cycles = 3000;
+      "reset":    max_cycles = 7000;
       "ring":     max_cycles = 6000;
       "linkup":   max_cycles = 1500;
       default:    max_cycles = 4000;
