@@ -170,7 +170,10 @@ crossing-sim:
 	python3 scripts/crossing_sim.py --out $(CROSSING_BUILD)/rtl
 
 # The RTL that clears hold on core reset outside the handshake must fail on
-# a torn snapshot, and the RTL that leaves hold alone in reset on a stale one.
+# a torn snapshot, the RTL that leaves hold alone in reset on a stale one,
+# and three handshakes that load or copy more often than they answer on a
+# torn one.
+CROSSING_MUTANTS := load_idle load_ack_low copy_always
 CROSSING_BAD_SEEDS := 1,2,3
 
 crossing-sim-bad:
@@ -191,3 +194,13 @@ crossing-sim-bad:
 	@grep -m 4 "^STALE" $(CROSSING_BUILD)/bad/answer.log || \
 	  { tail -5 $(CROSSING_BUILD)/bad/answer.log; echo "crossing_sim failed the unchanged hold, but not on a stale snapshot"; exit 1; }
 	@echo "crossing_sim failed the unchanged hold, as it must"
+	@for variant in $(CROSSING_MUTANTS); do \
+	  python3 tests/cases/ring_handshake_mutants.py --variant $$variant --out $(CROSSING_BUILD)/bad/ring_node_$$variant.sv || exit 1; \
+	  if python3 scripts/crossing_sim.py --rtl $(CROSSING_BUILD)/bad/ring_node_$$variant.sv --seeds $(CROSSING_BAD_SEEDS) \
+	      --out $(CROSSING_BUILD)/bad/$$variant > $(CROSSING_BUILD)/bad/$$variant.log 2>&1; then \
+	    echo "crossing_sim passed the handshake variant $$variant"; exit 1; \
+	  fi; \
+	  grep -m 2 "^TORN" $(CROSSING_BUILD)/bad/$$variant.log || \
+	    { tail -5 $(CROSSING_BUILD)/bad/$$variant.log; echo "crossing_sim failed $$variant, but not on a torn snapshot"; exit 1; }; \
+	  echo "crossing_sim failed the handshake variant $$variant, as it must"; \
+	done
