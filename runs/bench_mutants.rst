@@ -72,3 +72,39 @@ scan entry has not run, since no final netlist exists. A core reset of more
 than 18 ring cycles while a ring request waits for its acknowledge was run
 once (600 cycles, reads across it) and passed; the case was not timed
 further.
+
+Repaired RTL
+============
+
+On the RTL of commit 6da1708 (ready sources kept against later broadcasts,
+zero idle ring data, the counter handshake answered in reset) the draw
+moved, since the changed lines give new mutants. The check on commit
+7f45798 (``--only lock,design,bench,coverage,mutants -j 6``, 1,271 s)
+caught 28 of 30 over all modules and 14 of 20 in control logic, both at or
+above their bars. The survivors are listed below with what answers them
+outside the bench, which zero-delay simulation of the ports cannot do for
+the handshake's timing.
+
+========  ==========================================  =====================================================
+Survivor  Change                                      Answer
+========  ==========================================  =====================================================
+11, 102   the ring copies on its first transfer       ``make reset-sim-bad`` fails the same change
+          after a ring reset                          (``tests/cases/ring_copy_first.py``) on unknown
+                                                      reads of 0x02 and 0x03 after power-up
+22        a hit clear of slot 6 left out of a         none: the bit is used only when a ``load_wake`` and
+          not-ready source's vector when a            a port broadcast of one tag come in one cycle, which
+          ``load_wake`` and a port broadcast of its   needs two live producers of the tag and which the
+          tag come in one cycle (tile 2)              readiness rule excludes (reasoned, not proved)
+92        port 3's queued tag loaded on every         none: that tag is read only once its valid bit is
+          enqueue                                     set, as for survivor 92 above, so it is equivalent
+96        hold loaded in every cycle without an       ``make crossing-sim-bad``, variant ``load_idle``:
+          answer and in none with one                 torn snapshots
+99        hold loaded in every cycle with the         ``make crossing-sim-bad``, variant ``load_ack_low``:
+          acknowledge low                             torn snapshots
+109       the miss level's snapshot copied at every   ``make crossing-sim-bad``, variant ``copy_always``:
+          ring edge                                   torn snapshots
+110       the request returns high without waiting    none: the core answers the fall and the rise, each
+          for the answer to its fall                  answer carries whole values, and the crossing
+                                                      simulation saw no torn or stale copy (seed 1, 444
+                                                      trials)
+========  ==========================================  =====================================================
