@@ -9,8 +9,12 @@ SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 
 <img src="runs/pictures/iq_tile_route_pins.png" width="300" alt="routed tile, M2 to M6">
 
-The design is **not signed off**. The RTL is frozen (section below). Both
-levels have had a final database, GDS and a whole sign-off run. The tile,
+The design is **not signed off**. The RTL was repaired after the tenth top
+was built (section RTL freeze), and the tile's port budgets now follow the
+specification's table; the layout of the repaired RTL has not yet been
+completed (`runs/rtl_repair.rst`), so every layout and sign-off figure
+below is of the RTL and tile budgets before the repair. Both levels have
+had a final database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
 columns, routes to three markers against its own keep-out, which the
 final database drops, and passes sign-off's routing, DRC and LVS; what
@@ -77,7 +81,7 @@ commit ad1b28e with the abstract of a645457.
 | Dependent one-cycle chain | 1 cycle apart | 1 | bench `chain` |
 | Entering to issue, sources ready | at most 6 cycles | 4 | bench `chain` |
 | Two loads and two ALU ops a cycle | 4 a cycle | 4 | bench `loadmix` |
-| Bench coverage | 90% of lines and branches | 577 of 577 lines, 143 of 143 branches | `runs/bench_shift.rst` |
+| Bench coverage | 90% of lines and branches | 583 of 583 lines, 154 of 154 branches on the repaired RTL | `signoff run ... --only lock,design,bench,coverage,mutants` on 7f45798, `runs/bench_mutants.rst` |
 | Core clock at SS, 5% OCV, tile | slack >= 0 | -361.9 ps in sign-off on the final tile (outputs -315.1 ps), -80.4 ps at FF; -369.3 ps (outputs -342.0 ps) on the ring-kept tile; -377.2 ps (outputs -326.8 ps) on the tile rebuilt on the moved pins | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst` |
 | Hold at FF, tile | slack >= 0 | -2.1 ps on one scan input, final tile; -1.5 ps on one scan input, ring-kept tile; -3.0 ps on two scan inputs, tile on the moved pins; no hold miss at any corner or mode in the whole sign-off runs of the tile built on ECO run 6 (+0.4 ps at FF in its final stage's report) | `runs/tile_final.rst`, `runs/top_ring.rst`, `runs/tile_pins.rst`, `runs/tile_eco.rst` |
 | Wakeup-select loop, flat over both levels | slack >= 0 | -418.1 ps at placement, -455.1 ps with the top's global route; -3,329.3 ps on the first full pass's final netlists (cut route, no repair); -2,535.1 ps on the seventh top's final netlists at SS in func (route stopped after pass 3, no repair after it); -2,276.9 ps at SS and -1,786.2 ps at TT on the eighth top's final netlists; -593.5 ps at SS, -204.2 ps at TT and +12.7 ps at FF on the ninth's; -648.4 ps at SS, -243.2 ps at TT and -17.8 ps at FF on the tenth's |  `runs/flat_place_t3.rst`, `runs/top_final.rst`, `runs/top_repair.rst`, `runs/top_strip.rst`, `runs/top_eco.rst` |
@@ -105,13 +109,27 @@ commit ad1b28e with the abstract of a645457.
 
 ## RTL freeze
 
-The RTL is frozen as of this commit. The runs of this round called for no
-RTL change: the tile's whole sign-off run failed on timing paths that three
-attempts have not closed and on the router's markers, and the top's
-congestion was cured by its floorplan, placement fences and routing
-reserve. Any later RTL change needs a reason from a report, a review
-finding or a failing test. The outline that follows from the tile side at
-52% utilisation and the 2:1 rectangle is given below.
+The RTL is frozen as of commit 6da1708, which mends three faults that the
+bench's runs now show on the RTL before it (each fails there and passes
+on the repaired RTL, `runs/rtl_repair.rst`):
+
+- A source that was already ready took the vector of a later broadcast or
+  history record of its tag, so a miss of that later producer's load made
+  it not ready again. A load could issue twice, ready ops were held back
+  until a load's wakeup, and an op could wait for ever. The tile's source
+  snoop and the dispatch and allocation snoops now leave a ready source
+  as it is; only a kill of its own vector or a `load_wake` changes it.
+- `ring_out_data` carried the input word on idle ring cycles instead of
+  zero.
+- A core reset cleared the counter handshake's hold register outside the
+  handshake and answered no request, so the ring's copies could be torn
+  or kept stale through a long reset. The core now answers every request,
+  in reset too, and changes the hold register only with its acknowledge;
+  the ring copies nothing on its first transfer after its own reset.
+
+Any later RTL change needs a reason from a report, a review finding or a
+failing test. The outline that follows from the tile side at 52%
+utilisation and the 2:1 rectangle is given below.
 
 | Item | Value |
 |---|---|
@@ -127,11 +145,14 @@ Closed: the specification and interface (`doc/`), the review table, the two
 Murphi models (`make model`), the RTL of both levels at ENTRIES = 10, the
 self-checking bench (twelve runs, a cycle-exact model, and a shift run for
 power outside the list) with full line and branch coverage and mutants
-caught at 100% (30 of 30) and 80% in control logic (16 of 20, the four
-left explained in `runs/bench_mutants.rst`), the constraints of every mode
+caught at 93% (28 of 30) and 70% in control logic (14 of 20) on the
+repaired RTL, each survivor answered or explained in
+`runs/bench_mutants.rst`, the counter crossing's simulation with wire
+delays, the constraints of every mode
 at both levels, the floorplan and scan targets on the placed databases, the
 shift-group and chain maps, the scan shift simulation and the four-state
-reset simulation, the tile's tree, route, final database, GDS, views and
+reset simulation, and, on the RTL and tile budgets before the repair, the
+tile's tree, route, final database, GDS, views and
 whole sign-off run, the tile's IR drop in both modes with its maps, the
 top's global route free of overflow with the tile's floorplan views, and
 the top's first full pass to a final database, GDS and whole sign-off run
@@ -261,6 +282,12 @@ Open, each with its figure in `signoff/pending`:
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
   netlist in the equivalence checks, since the top's flops now lead the
   chains; a pass-through scan_out in the tile's RTL would remove the need.
+  The pending rows cover only the checks' `macros` items and, in the
+  RTL-to-netlist check, the `registers` item, whose 20 undecided registers
+  (`u_allocate.pick`, `u_dispatch.tile_free_count`) were read on the
+  repaired RTL's placement with the tile's floorplan views
+  (`runs/rtl_repair.rst`). Both checks have not yet run on final netlists
+  of the repaired RTL.
 - `ring_node` stands in the west strip beside row 0 in the 28 um strip's
   placement, not at mid-height as the specification places it.
 
@@ -273,7 +300,7 @@ package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the bench on a bad ring node; the tile abstract's script on a stray ring wire |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the crossing simulation and its bad cases; the bench on a bad ring node; the tile abstract's script on a stray ring wire |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-bad` | the bench's run `+test=random +seed=1` in Verilator, which must pass on the RTL and fail on a ring node whose threshold resets to 3 (`tests/cases/threshold_reset_low.py`) |
 | `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes, cut back the wires that end beside a neighbouring M5 pin's inner end, and refuse an abstract with a stray M2 wire |
@@ -282,7 +309,8 @@ package `rumur`).
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, final database and GDS, and its views from the final database |
 | `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew, setup and hold repair on the route's wires, then a new route of the whole netlist, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`), final database with its SPEF, GDS and layout picture |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
-| `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation |
+| `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation, which also reads every register through the ring after power-up |
+| `make crossing-sim`, `make crossing-sim-bad` | `ring_node` alone in Icarus with a wire delay of 50 to 1,050 ps on each bit of the counter handshake's hold register, the first core reset edge swept across the ring's copy edge; every snapshot must be zero or the counters and every read at most 18 ring cycles old; the bad target must fail five broken copies of the handshake |
 | `make ir-maps` | the IR drop maps of both nets, both levels and both modes from the sign-off runs' node voltages |
 | `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; the tile's two sign-off runs go beside the top's build, and the top's two beside flat timing, with their logs in `build/signoff_logs`; not yet run whole as one target to its end: the first full pass ran its parts by hand (`runs/top_final.rst`), and the rebuilds from a clean checkout reached the top's detailed route within a session (`runs/top_clean.rst`) |
 
