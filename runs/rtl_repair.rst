@@ -1,0 +1,131 @@
+======================================================
+Run record: RTL repairs and the tile's specified budgets
+======================================================
+
+Commit 6da1708 mends three faults of the RTL and times the tile with the
+specification's tile pin budgets. This record gives the tests that show
+each fault, the checks run on the repaired RTL, and how far the layout of
+the repaired RTL got. Every run below was made on one machine in one
+session; its build folders are not kept.
+
+Faults and their tests
+======================
+
+Each test was run on the landed RTL (commit a533c8b, by
+``scripts/bench_run.py --replace`` with its ``tile_wakeup.sv``,
+``dispatch.sv`` and ``ring_node.sv``) and on the repaired RTL.
+
+=============================  ==========================================  ======================================
+Fault                          Test                                        Landed RTL
+=============================  ==========================================  ======================================
+ready source takes a later     ``loads``: a load whose unused source       "credit late: 81 returned since the
+broadcast's vector             names its own destination misses; ready     reset, 82 due (cycle 76)"; a ready op
+                               ops entering 3 to 9 cycles after a          "granted in 70 did not issue"; both
+                               missing load's broadcast; two hangs         hangs "did not issue"; ``random``
+                               through a tag given to a killed op; unused  seeds 1 and 2 fail by cycle 84
+                               sources naming live tags in every run
+ring data on idle cycles       ``ring`` and every run: ``ring_out_data``   "ring_out_data 07bc while
+                               zero while ``ring_out_valid`` is low, with  ring_out_valid is low (cycle 92)"
+                               junk on ``ring_in_data``
+counter copy across a core     ``reset``: nine core resets of 300 to 500   "ring read of register 2 returned 3
+reset                          cycles at nine phases of the handshake,     (cycle 371)", zero for about 26 ring
+                               reads during and after them                 cycles before
+counter copy torn by wire      ``make crossing-sim``: 12 seeds of          9,757 torn and 316 stale of 32,856
+delays                         per-bit delays, 444 reset phases each       snapshots on seed 1
+first copy after power-up      ``make reset-sim``: registers 0x00 to       passes; the ring copying on its first
+                               0x06 read through the ring after            transfer fails on unknown reads
+                               power-up, handshake flops unknown           (``make reset-sim-bad``)
+=============================  ==========================================  ======================================
+
+On the repaired RTL the twelve runs pass (``make bench``, 193 s), with
+583 of 583 lines and 154 of 154 branches covered and mutants caught at
+28 of 30 and 14 of 20 (``runs/bench_mutants.rst``, section Repaired RTL).
+The crossing simulation passes all 12 seeds with no torn, stale or unknown
+snapshot, and ``make crossing-sim-bad`` fails its five broken handshakes.
+The bench's twelve runs together take longer than the 40 seconds that the
+sign-off command asks of a bench (about 54 s for ``loads`` alone).
+
+Tile budgets
+============
+
+The tile's port constraints and its sign-off port table now take the
+specification's tile pin budgets scaled by 1.05, like the rest of the
+split.
+
+==============================  ================  ================
+Pins                            before            now
+==============================  ================  ================
+``flush_valid``, ``flush_rob``  150 in            315 in
+``slot_free``, ``load_phase``   300 in            273 in
+``wr_*_in`` to ``wr_*_out``     650 in, 750 out   441 in, 504 out
+``pay_in`` to ``pay_out``       350 in, 450 out   473 in, 535 out
+own payload on ``pay_out``      450               262
+==============================  ================  ================
+
+The own payload's bound is a ``set_max_delay -ignore_clock_latency`` from
+the tile's registers to ``pay_out``, since one output delay cannot hold
+both bounds. The tile's early sign-off run on the global placement passed
+its constraint groups (exceptions, constrained, sdc).
+
+Top checks before the layout
+============================
+
+The top was synthesised and placed against the tile's floorplan views
+(``TOP_THREADS=4``). Its early sign-off run on the synthesised netlist
+passed exceptions, constrained and sdc. ``signoff run --only
+equiv,rtl,crossings -D stage=3_place -D tile_views=views_floorplan`` then
+read its placement. The floorplan views carry only the SS library, so
+for this run the TT and FF names were links to it; no timing of this run
+is used.
+
+- The first read failed the RTL-to-netlist check in Yosys: the tiles'
+  kill and clear split buffers and their nets had one name
+  (``clear_0_tiles13397``). Commit 5a77b37 names them apart, and the
+  second read ran.
+- equiv: ports, outputs (467), registers, clocks and resets (2,162)
+  proved; macros 16 of 10,592 tile inputs differ, the scan inputs of
+  tiles 0 to 3.
+- rtl: the same 16 tile inputs, and 20 of 2,166 registers undecided
+  with differences elsewhere (``u_allocate.pick[16]`` and ``[17]`` and 18
+  bits of ``u_dispatch.tile_free_count``); every other item proved.
+- crossings: the counter handshake keeps its schemes (the toggles as
+  synchronisers in 2 crossings, the data as qualified in 72). The
+  tiles' ``scan_out[3]`` to the top's ``scan_out`` read as 16 unlisted
+  crossings, since the floorplan views give those pins no clock; this was
+  not read with the final views.
+
+The pending rows of both checks were narrowed to these items.
+
+Tile layout of the repaired RTL
+===============================
+
+``make tile-views`` ran at 8 threads on commit 6da1708 in a worktree of
+its own.
+
+==================  ========  ==================================================
+Stage               seconds   result
+==================  ========  ==================================================
+1_synth             262
+2_floorplan         19
+3_place_global      388
+3_check             68        constraints and supplies clean in every mode
+3_place             375
+4_cts               1,788     setup -325.8 ps at SS, -80.0 at FF, TNS -323.6 ns, hold +9.3 ps at FF, 41,217 cells
+5_1_grt             1,688     overflow 0; setup -474.9 ps at SS, -298.9 at FF, TNS -562.4 ns, hold -5.8 ps at FF, 41,448 cells, 62.6%
+==================  ========  ==================================================
+
+The stage times are about twice those of the clean rebuild
+(``runs/top_clean.rst``) on an earlier machine of the same kind, while
+other work shared the cores. The global route's worst path runs from
+``bcast_vec[4]`` (788 ps) to a source vector register, through a BUFx2
+that the placement left driving 47.9 fF with a 236 ps slew, which costs
+about 250 ps on the next buffer; the worst outputs are the grant records
+(-361.0 ps from ``tile_id`` through the select, against -325.8 ps after
+the tree).
+
+Not done
+========
+
+The top's layout of the repaired RTL, both levels' sign-off runs and
+flat timing have not run. The equivalence checks have not read final
+netlists of the repaired RTL.
