@@ -115,7 +115,25 @@ Stage               seconds   result
 3_place             375
 4_cts               1,788     setup -325.8 ps at SS, -80.0 at FF, TNS -323.6 ns, hold +9.3 ps at FF, 41,217 cells
 5_1_grt             1,688     overflow 0; setup -474.9 ps at SS, -298.9 at FF, TNS -562.4 ns, hold -5.8 ps at FF, 41,448 cells, 62.6%
+5_2_route           8,553     49 passes; 23,623, 5,644, 4,850, 292, 65 and 9 markers after passes 0 to 5, 5 from pass 16 on, all M2 and M4 spacing at the core's edges
+5_3_eco             2,905     on the route's wires: setup -461.9 ps at SS, hold -13.0 ps at FF, 136 pins over the slew limit at SS and 30 clock pins over 60 ps before; 23 slew repeaters, 82 hold buffers, 526 nets routed again in 7 passes (6,736, 408, 230, 34, 24, 21, 21 markers)
+6_final             256       setup -407.9 ps at SS, -260.5 at TT, -182.7 at FF, TNS -553.7 ns, hold +3.6 ps at FF, 41,568 cells, 5,693.9 um2 (62.7%), 23.8% SLVT, 1.08% hold buffers, 15 pins over the slew limit at SS, no clock pin over 60 ps
+6_gds               31
 ==================  ========  ==================================================
+
+The ECO route's 21 markers are 7 spacing markers at the core's edges
+(x = 0.54 and 96.12 um, the route's 5 among them), 11 shorts, spacing and
+end-of-line markers on M3 and M4 in one spot at x = 11.1 to 12.0 um,
+y = 71.7 to 74.2 um, an M4 short with its end-of-line keep-out at
+(71.09, 14.59) um and one M3 spacing marker at (54.9, 83.7) um. The
+previous tile's ECO route (``runs/tile_eco.rst``, run 6) ended with 5,
+all at the edges. The final stage's worst path runs from ``kill_vec[6]``
+(800 ps) to a request register in ``u_select`` (-407.9 ps); the worst
+outputs are the grant records from ``tile_id`` (-378.6 ps), against
+-380.5 ps and -325.6 ps on the previous tile. The layout picture is
+``runs/pictures/iq_tile_route_repair.png``.
+
+<img src="pictures/iq_tile_route_repair.png" width="300" alt="routed tile of the repaired RTL">
 
 The stage times are about twice those of the clean rebuild
 (``runs/top_clean.rst``) on an earlier machine of the same kind, while
@@ -126,9 +144,14 @@ about 250 ps on the next buffer; the worst outputs are the grant records
 (-361.0 ps from ``tile_id`` through the select, against -325.8 ps after
 the tree).
 
+The tile's timing views were being written when the session's runs
+were stopped.
+
 Not done
 ========
 
-The top's layout of the repaired RTL, both levels' sign-off runs and
-flat timing have not run. The equivalence checks have not read final
-netlists of the repaired RTL.
+The tile's views, both levels' whole sign-off runs, the top's layout of
+the repaired RTL and flat timing have not run, since the tile's layout
+alone took about 4 h 40 min on this machine. The equivalence checks have
+not read final netlists of the repaired RTL. The pending rows of the tile
+and the top still give the figures of the layout before the repair.

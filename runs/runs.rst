@@ -99,6 +99,8 @@ top 11, crossing spread    global route         -2,267.3    -3,040.0    -121.6  
 top 11, C, after repair    global route         -1,963.5    -2,867.7    -121.4      0          n/r     n/k        ``top_clean.rst``
 tile, repaired RTL         clock tree           -325.8      -323.6      +9.3        n/r        n/r     5,573      ``rtl_repair.rst``
 tile, repaired RTL         global route         -474.9      -562.4      -5.8        0          n/r     5,683      ``rtl_repair.rst``
+tile, repaired RTL         route, 49 passes     n/r         n/r         n/r         0          5       5,683      ``rtl_repair.rst``
+tile, repaired RTL         final, from the ECO  -407.9      -553.7      +3.6        n/r        21      5,694      ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``

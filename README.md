@@ -11,9 +11,14 @@ SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 
 The design is **not signed off**. The RTL was repaired after the tenth top
 was built (section RTL freeze), and the tile's port budgets now follow the
-specification's table; the layout of the repaired RTL has not yet been
-completed (`runs/rtl_repair.rst`), so every layout and sign-off figure
-below is of the RTL and tile budgets before the repair. Both levels have
+specification's table. The layout of the repaired RTL has reached the
+tile's final database (`runs/rtl_repair.rst`): setup -407.9 ps at SS in
+its final stage's report (-380.5 ps before the repair), hold +3.6 ps at
+FF, 15 pins over the slew limit, and 21 router markers after its ECO
+route, 11 of them in one spot of M3 and M4 inside the core. Neither
+level's sign-off run and none of the top's layout has run on the repaired
+RTL, so every other layout and sign-off figure below is of the RTL and
+tile budgets before the repair. Both levels have
 had a final database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
 columns, routes to three markers against its own keep-out, which the
