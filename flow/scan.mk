@@ -149,7 +149,7 @@ reset-sim-bad:
 	  echo "reset_sim passed the RTL with the pending count unreset"; exit 1; \
 	fi
 	@grep -E "^UNKNOWN|FAIL" $(SCAN_BUILD)/reset_bad/unreset.log | head -4; echo "reset_sim failed the unreset register, as it must"
-	python3 tests/cases/ring_copy_first.py --out $(SCAN_BUILD)/reset_bad/ring_node.sv
+	python3 tests/cases/ring_node_variants.py --variant copy_first --out $(SCAN_BUILD)/reset_bad/ring_node.sv
 	@if python3 scripts/reset_sim.py --rtl --replace rtl/ring_node.sv=$(SCAN_BUILD)/reset_bad/ring_node.sv \
 	    --out $(SCAN_BUILD)/reset_bad > $(SCAN_BUILD)/reset_bad/first_copy.log 2>&1; then \
 	  echo "reset_sim passed the RTL whose ring copies its first transfer"; exit 1; \
@@ -178,7 +178,7 @@ CROSSING_BAD_SEEDS := 1,2,3
 
 crossing-sim-bad:
 	@mkdir -p $(CROSSING_BUILD)/bad
-	python3 tests/cases/ring_hold_reset.py --out $(CROSSING_BUILD)/bad/ring_node_hold.sv
+	python3 tests/cases/ring_node_variants.py --variant hold_reset --out $(CROSSING_BUILD)/bad/ring_node_hold.sv
 	@if python3 scripts/crossing_sim.py --rtl $(CROSSING_BUILD)/bad/ring_node_hold.sv --seeds $(CROSSING_BAD_SEEDS) \
 	    --out $(CROSSING_BUILD)/bad/hold > $(CROSSING_BUILD)/bad/hold.log 2>&1; then \
 	  echo "crossing_sim passed the RTL that clears hold on reset"; exit 1; \
@@ -186,7 +186,7 @@ crossing-sim-bad:
 	@grep -m 4 "^TORN" $(CROSSING_BUILD)/bad/hold.log || \
 	  { tail -5 $(CROSSING_BUILD)/bad/hold.log; echo "crossing_sim failed the cleared hold, but not on a torn snapshot"; exit 1; }
 	@echo "crossing_sim failed the cleared hold, as it must"
-	python3 tests/cases/ring_answer_reset.py --out $(CROSSING_BUILD)/bad/ring_node_answer.sv
+	python3 tests/cases/ring_node_variants.py --variant answer_reset --out $(CROSSING_BUILD)/bad/ring_node_answer.sv
 	@if python3 scripts/crossing_sim.py --rtl $(CROSSING_BUILD)/bad/ring_node_answer.sv --seeds $(CROSSING_BAD_SEEDS) \
 	    --out $(CROSSING_BUILD)/bad/answer > $(CROSSING_BUILD)/bad/answer.log 2>&1; then \
 	  echo "crossing_sim passed the RTL that leaves hold alone in reset"; exit 1; \
@@ -195,7 +195,7 @@ crossing-sim-bad:
 	  { tail -5 $(CROSSING_BUILD)/bad/answer.log; echo "crossing_sim failed the unchanged hold, but not on a stale snapshot"; exit 1; }
 	@echo "crossing_sim failed the unchanged hold, as it must"
 	@for variant in $(CROSSING_MUTANTS); do \
-	  python3 tests/cases/ring_handshake_mutants.py --variant $$variant --out $(CROSSING_BUILD)/bad/ring_node_$$variant.sv || exit 1; \
+	  python3 tests/cases/ring_node_variants.py --variant $$variant --out $(CROSSING_BUILD)/bad/ring_node_$$variant.sv || exit 1; \
 	  if python3 scripts/crossing_sim.py --rtl $(CROSSING_BUILD)/bad/ring_node_$$variant.sv --seeds $(CROSSING_BAD_SEEDS) \
 	      --out $(CROSSING_BUILD)/bad/$$variant > $(CROSSING_BUILD)/bad/$$variant.log 2>&1; then \
 	    echo "crossing_sim passed the handshake variant $$variant"; exit 1; \

@@ -89,7 +89,8 @@ the handshake's timing.
 Survivor  Change                                      Answer
 ========  ==========================================  =====================================================
 11, 102   the ring copies on its first transfer       ``make reset-sim-bad`` fails the same change
-          after a ring reset                          (``tests/cases/ring_copy_first.py``) on unknown
+          after a ring reset                          (variant ``copy_first`` of
+                                                      ``tests/cases/ring_node_variants.py``) on unknown
                                                       reads of 0x02 and 0x03 after power-up
 22        a hit clear of slot 6 left out of a         none: the bit is used only when a ``load_wake`` and
           not-ready source's vector when a            a port broadcast of one tag come in one cycle, which
