@@ -144,14 +144,19 @@ about 250 ps on the next buffer; the worst outputs are the grant records
 (-361.0 ps from ``tile_id`` through the select, against -325.8 ps after
 the tree).
 
-The tile's timing views were being written when the session's runs
-were stopped.
+The views stage (SS, TT and FF, 834 s) completed, about 4 h 46 min
+after synthesis began. ``signoff run signoff/iq_tile.toml --only
+lock,equiv,rtl,structure,crossings,size -j 3`` on the final database
+passed every group: equiv and rtl 5 of 5 items each (compared with
+``scan_en`` = 0, the scan outputs left out), structure 6 of 6, crossings
+5 of 5, size 2 of 2 (34,524 cells at synthesis).
 
 Not done
 ========
 
-The tile's views, both levels' whole sign-off runs, the top's layout of
-the repaired RTL and flat timing have not run, since the tile's layout
-alone took about 4 h 40 min on this machine. The equivalence checks have
+Both levels' whole sign-off runs, the top's layout of the repaired RTL
+and flat timing have not run, since the tile's layout alone took about
+4 h 46 min on this machine; the top's build was started on the tile's
+final views as the session closed, and stopped with it. The equivalence checks have
 not read final netlists of the repaired RTL. The pending rows of the tile
 and the top still give the figures of the layout before the repair.
