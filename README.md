@@ -15,9 +15,10 @@ specification's table. The layout of the repaired RTL has reached the
 tile's final database (`runs/rtl_repair.rst`): setup -407.9 ps at SS in
 its final stage's report (-380.5 ps before the repair), hold +3.6 ps at
 FF, 15 pins over the slew limit, and 21 router markers after its ECO
-route, 11 of them in one spot of M3 and M4 inside the core. Neither
-level's sign-off run and none of the top's layout has run on the repaired
-RTL, so every other layout and sign-off figure below is of the RTL and
+route, 11 of them in one spot of M3 and M4 inside the core; its
+equivalence, RTL-to-netlist, structure and crossing checks pass on that
+database. Neither level's whole sign-off run and none of the top's layout
+has run on the repaired RTL, so every other layout and sign-off figure below is of the RTL and
 tile budgets before the repair. Both levels have
 had a final database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
