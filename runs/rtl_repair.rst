@@ -157,6 +157,6 @@ Not done
 Both levels' whole sign-off runs, the top's layout of the repaired RTL
 and flat timing have not run, since the tile's layout alone took about
 4 h 46 min on this machine; the top's build was started on the tile's
-final views as the session closed, and stopped with it. The equivalence checks have
+final views and stopped during its synthesis, to free the cores for CI. The equivalence checks have
 not read final netlists of the repaired RTL. The pending rows of the tile
 and the top still give the figures of the layout before the repair.
