@@ -46,7 +46,8 @@ The bench's twelve runs together take longer than the 40 seconds that the
 sign-off command asks of a bench (about 54 s for ``loads`` alone).
 
 ``.ci/run`` in a clean worktree of commit 6c6de33 with an empty HOME,
-beside the tile's detailed route: 18 passed, 0 failed, in 27 min 13 s.
+beside the tile's detailed route: 18 passed, 0 failed, in 27 min 13 s. Of commit 05014db, alone:
+18 passed, 0 failed, in 24 min 7 s.
 
 Tile budgets
 ============
