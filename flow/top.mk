@@ -258,12 +258,15 @@ TOP_CELL_GDS  := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22
 # result follows its thread count, which is part of the stage's stamp.
 TOP_ROUTE_THREADS ?= 10
 
-# TOP_ROUTE_PASSES bounds the router. The tenth top's route held 26 to 30
-# markers from pass 21 to 24 and rose to 50 in pass 25; it was stopped by
-# hand and its snapshot of pass 24 taken (runs/top_eco.rst). A route
-# bounded at 24 passes is to end where that snapshot stood, which the
-# rebuild from a clean checkout shows.
-TOP_ROUTE_PASSES ?= 24
+# TOP_ROUTE_PASSES bounds the router. This route's only reader is the ECO
+# stage's extraction (5_2_parasitics): the ECO routes the whole repaired
+# netlist again, and the final database is built on that second route. The
+# clean rebuild's route (runs/top_clean.rst) held 1,602 markers after pass
+# 8, nearly all in one spot of about 3 x 3 um beside the hub, and took about
+# ten minutes a pass after that; passes beyond 8 change the wires of a few
+# hundred nets in that spot and not the extraction of the rest. The tenth
+# top's route ran to pass 24 (runs/top_eco.rst).
+TOP_ROUTE_PASSES ?= 8
 
 top-route: top-route-global
 	$(call stamp_run,$(TOP_BUILD)/5_2_route.sha256,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/route_detail.txt,\
