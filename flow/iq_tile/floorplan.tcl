@@ -46,11 +46,11 @@ utl::info FLW 2 "$swapped flops replaced by scan flops"
 # ----------------------------------------------------------------------------
 # Die
 # ----------------------------------------------------------------------------
-# The core is square at 52% utilisation, counted as cells and taps over the
-# core. Its side is a whole number of rows (0.27 um, five sites), and a ring
-# of two rows between core and die keeps the pins clear of the rows.
-set utilisation 0.52
-set row_height 0.27
+# The core is square, 352 rows (95.04 um) on a side, and a ring of two rows
+# between core and die keeps the pins clear of the rows. The side was sized
+# at 52% utilisation, counted as cells and taps over the core, and is frozen
+# with the block's outline, so the utilisation now follows the cells.
+set core 95.04
 set ring 0.54
 
 proc instance_area {block dbu {pattern *}} {
@@ -63,12 +63,6 @@ proc instance_area {block dbu {pattern *}} {
   return $area
 }
 
-proc remove_taps {block} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
-  }
-}
-
 # Taps stand 50 um apart in a row and are staggered by 25 um between rows,
 # so no cell is more than 25 um from a tap in its own row (the kit allows 30).
 proc insert_taps {} {
@@ -76,17 +70,12 @@ proc insert_taps {} {
 }
 
 set cell_area [instance_area $block $dbu]
-set tap_area 0.0
-foreach pass {1 2} {
-  set core [expr {$row_height * round(sqrt(($cell_area + $tap_area) / $utilisation) / $row_height)}]
-  set die [expr {$core + 2 * $ring}]
-  remove_taps $block
-  initialize_floorplan -die_area [list 0 0 $die $die] \
-    -core_area [list $ring $ring [expr {$ring + $core}] [expr {$ring + $core}]] \
-    -site asap7sc7p5t
-  insert_taps
-  set tap_area [instance_area $block $dbu TAPCELL*]
-}
+set die [expr {$core + 2 * $ring}]
+initialize_floorplan -die_area [list 0 0 $die $die] \
+  -core_area [list $ring $ring [expr {$ring + $core}] [expr {$ring + $core}]] \
+  -site asap7sc7p5t
+insert_taps
+set tap_area [instance_area $block $dbu TAPCELL*]
 set core_utilisation [expr {($cell_area + $tap_area) / ($core * $core)}]
 utl::info FLW 3 [format "cells %.1f um2, taps %.1f um2, core %.2f um, die %.2f um, utilisation %.1f%%" \
   $cell_area $tap_area $core $die [expr {100 * $core_utilisation}]]
