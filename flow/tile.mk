@@ -114,7 +114,7 @@ tile-timing: tile-place
 # ----------------------------------------------------------------------------
 # The thread count is not part of these stamps, so that a stage finished
 # with fewer threads is not run again.
-.PHONY: tile-cts tile-grt tile-route tile-eco tile-final
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-reroute tile-final
 
 # $(call tile_stage,NAME,PREVIOUS,SCRIPT,OUTPUTS[,SETTINGS]) runs one stage after placement.
 define tile_stage
@@ -171,8 +171,16 @@ TILE_MERGE := klayout -zz -rd design_name=iq_tile -rd in_def=$(TILE_BUILD)/6_fin
   -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd layer_map="" \
   -rd tech_file=$(TILE_LYT) -rd out_file=$(TILE_BUILD)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
 
-tile-final: tile-eco
-	$(call tile_stage,6_final,5_3_eco,$(TILE_FLOW)/final.tcl,\
+# The nets at the ECO route's last markers inside the layout, and the nets
+# with wires near them, routed again from new global routes.
+tile-reroute: tile-eco
+	$(call stamp_run,$(TILE_BUILD)/5_4_reroute.sha256,$(TILE_BUILD)/5_4_reroute.odb,\
+	  $(TILE_BUILD)/5_3_eco.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/reroute.tcl flow/eco_crossing.tcl,\
+	  $(TILE_TOOLS),\
+	  $(call tile_run,$(TILE_FLOW)/reroute.tcl,5_4_reroute,$(TILE_ECO_THREADS)))
+
+tile-final: tile-reroute
+	$(call tile_stage,6_final,5_4_reroute,$(TILE_FLOW)/final.tcl,\
 	  $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef)
 	$(call stamp_run,$(TILE_BUILD)/6_gds.sha256,$(TILE_BUILD)/6_final.gds $(TILE_BUILD)/reports/iq_tile_route.png,\
 	  $(TILE_BUILD)/6_final.sha256 $(TILE_PLATFORM)/KLayout/asap7.lyt flow/picture.py,\

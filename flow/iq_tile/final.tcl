@@ -3,7 +3,7 @@
 # ============================================================================
 
 set build $::env(TILE_BUILD)
-set tile_input $build/5_3_eco.odb
+set tile_input $build/5_4_reroute.odb
 set tile_corners {SS FF}
 set ::clock_tree_built 1
 source flow/iq_tile/setup.tcl
