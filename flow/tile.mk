@@ -120,8 +120,8 @@ tile-timing: tile-place
 define tile_stage
 	$(call stamp_run,$(TILE_BUILD)/$(1).sha256,$(4),\
 	  $(TILE_BUILD)/$(2).sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl flow/pin_access.tcl $(3),\
-	  $(TILE_TOOLS) $(5),\
-	  $(call tile_run,$(3),$(1)))
+	  $(TILE_TOOLS) $(5)$(if $(6), threads $(6)),\
+	  $(call tile_run,$(3),$(1),$(6)))
 endef
 
 tile-cts: tile-place
@@ -129,6 +129,12 @@ tile-cts: tile-place
 
 tile-grt: tile-cts
 	$(call tile_stage,5_1_grt,4_cts,$(TILE_FLOW)/grt.tcl,$(TILE_BUILD)/5_1_grt.odb)
+
+# The detailed router's stages (route, ECO, reroute) take 14 threads: the
+# top waits for the tile's views, so nothing else runs beside them. On the
+# top the router's counts did not follow its thread count
+# (runs/top_clean.rst); the count is part of each stage's stamp.
+TILE_ROUTE_THREADS := 14
 
 # TILE_ROUTE_END_ITER=N cuts detailed routing short after pass N, counted
 # from 0 (empty: until clean). TILE_ROUTE_FROM=DB goes on from a cut-short
@@ -140,24 +146,21 @@ TILE_ROUTE_SNAPSHOTS ?=
 export TILE_ROUTE_END_ITER TILE_ROUTE_FROM TILE_ROUTE_SNAPSHOTS
 
 tile-route: tile-grt
-	$(call tile_stage,5_2_route,5_1_grt,$(TILE_FLOW)/route.tcl,$(TILE_BUILD)/5_2_route.odb,passes $(TILE_ROUTE_END_ITER) from $(TILE_ROUTE_FROM))
+	$(call tile_stage,5_2_route,5_1_grt,$(TILE_FLOW)/route.tcl,$(TILE_BUILD)/5_2_route.odb,passes $(TILE_ROUTE_END_ITER) from $(TILE_ROUTE_FROM),$(TILE_ROUTE_THREADS))
 
 # Hold, slew and clock-slew repair on the routed tile, with a route of the
 # changed nets alone. The route's parasitics are extracted in a session of
-# their own first. The stage holds to six threads, so that a top-level
-# route can run beside it on the rest of the machine. The final stage
-# reads this stage's database, whose route (run 6) ends with markers only
-# against the edge ring's keep-out, which the final database does not
-# hold, once the nets crossing new cells' pins are routed again with the
-# changed nets (runs/tile_eco.rst, section 6).
-TILE_ECO_THREADS := 6
+# their own first. Its route (run 6) ended with markers only against the
+# edge ring's keep-out, which the final database does not hold, once the
+# nets crossing new cells' pins were routed again with the changed nets
+# (runs/tile_eco.rst, section 6).
 
 tile-eco: tile-route
 	$(call stamp_run,$(TILE_BUILD)/5_3_eco.sha256,$(TILE_BUILD)/5_3_eco.odb $(TILE_BUILD)/5_3_eco.spef,\
 	  $(TILE_BUILD)/5_2_route.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/route_parasitics.tcl $(TILE_FLOW)/eco.tcl flow/eco_crossing.tcl,\
-	  $(TILE_TOOLS),\
-	  $(call tile_run,$(TILE_FLOW)/route_parasitics.tcl,5_3_eco_parasitics,$(TILE_ECO_THREADS)) && \
-	  $(call tile_run,$(TILE_FLOW)/eco.tcl,5_3_eco,$(TILE_ECO_THREADS)))
+	  $(TILE_TOOLS) threads $(TILE_ROUTE_THREADS),\
+	  $(call tile_run,$(TILE_FLOW)/route_parasitics.tcl,5_3_eco_parasitics,$(TILE_ROUTE_THREADS)) && \
+	  $(call tile_run,$(TILE_FLOW)/eco.tcl,5_3_eco,$(TILE_ROUTE_THREADS)))
 
 # Final database, netlist and parasitics, then the GDS and its picture.
 # KLayout finds a .lyt's LEF files from the DEF's folder, and a GDS streamed
@@ -176,8 +179,8 @@ TILE_MERGE := klayout -zz -rd design_name=iq_tile -rd in_def=$(TILE_BUILD)/6_fin
 tile-reroute: tile-eco
 	$(call stamp_run,$(TILE_BUILD)/5_4_reroute.sha256,$(TILE_BUILD)/5_4_reroute.odb,\
 	  $(TILE_BUILD)/5_3_eco.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/reroute.tcl flow/eco_crossing.tcl,\
-	  $(TILE_TOOLS),\
-	  $(call tile_run,$(TILE_FLOW)/reroute.tcl,5_4_reroute,$(TILE_ECO_THREADS)))
+	  $(TILE_TOOLS) threads $(TILE_ROUTE_THREADS),\
+	  $(call tile_run,$(TILE_FLOW)/reroute.tcl,5_4_reroute,$(TILE_ROUTE_THREADS)))
 
 tile-final: tile-reroute
 	$(call tile_stage,6_final,5_4_reroute,$(TILE_FLOW)/final.tcl,\
