@@ -804,6 +804,11 @@ specification are given at t = 103.41 um, the side at ``IQ_ENTRIES`` = 12
 RTL freeze at 232.24 x 464.48 um (107,870.8 um2), from the tile side of
 96.12 um above.
 
+The tile's core therefore stays at 352 rows. The repaired RTL's tile has
+34,524 cells and 4,705 um2 after the scan swap, which fill that core to
+52.5% with the taps; the rule above would give it 354 rows and move the
+outline.
+
 Power
 =====
 
@@ -947,7 +952,7 @@ The main sizes and their margins are derived as listed below.
 Size                             Value              Derivation and margin
 ===============================  =================  ==============================================
 entries a tile                   10 (10 to 14)      42,819 cells at 12 against 24,000 planned
-tile side                        from synthesis     96.12 um at 10 entries (section 13.6)
+tile side                        96.12 um           from synthesis at 10 entries, frozen with the outline (section 13.6)
 speculative slots                12                 status at N + 5, slot taken again at N + 6
 history depth                    2 cycles           needed by the readiness rule, none spare
 reservation window               N to N + 3         on port 3, shorter on the other ports, a
