@@ -130,11 +130,13 @@ tile-cts: tile-place
 tile-grt: tile-cts
 	$(call tile_stage,5_1_grt,4_cts,$(TILE_FLOW)/grt.tcl,$(TILE_BUILD)/5_1_grt.odb)
 
-# The detailed router's stages (route, ECO, reroute) take 14 threads: the
-# top waits for the tile's views, so nothing else runs beside them. On the
-# top the router's counts did not follow its thread count
+# The detailed route takes 14 threads, since the top waits for the tile's
+# views and nothing runs beside it; it peaked at 17 GB on 8. The ECO's and
+# the reroute's routers keep 6, at which they peaked at 17 and 32 GB. On
+# the top the router's counts did not follow its thread count
 # (runs/top_clean.rst); the count is part of each stage's stamp.
 TILE_ROUTE_THREADS := 14
+TILE_ECO_THREADS   := 6
 
 # TILE_ROUTE_END_ITER=N cuts detailed routing short after pass N, counted
 # from 0 (empty: until clean). TILE_ROUTE_FROM=DB goes on from a cut-short
@@ -158,9 +160,9 @@ tile-route: tile-grt
 tile-eco: tile-route
 	$(call stamp_run,$(TILE_BUILD)/5_3_eco.sha256,$(TILE_BUILD)/5_3_eco.odb $(TILE_BUILD)/5_3_eco.spef,\
 	  $(TILE_BUILD)/5_2_route.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/route_parasitics.tcl $(TILE_FLOW)/eco.tcl flow/eco_crossing.tcl,\
-	  $(TILE_TOOLS) threads $(TILE_ROUTE_THREADS),\
-	  $(call tile_run,$(TILE_FLOW)/route_parasitics.tcl,5_3_eco_parasitics,$(TILE_ROUTE_THREADS)) && \
-	  $(call tile_run,$(TILE_FLOW)/eco.tcl,5_3_eco,$(TILE_ROUTE_THREADS)))
+	  $(TILE_TOOLS) threads $(TILE_ECO_THREADS),\
+	  $(call tile_run,$(TILE_FLOW)/route_parasitics.tcl,5_3_eco_parasitics,$(TILE_ECO_THREADS)) && \
+	  $(call tile_run,$(TILE_FLOW)/eco.tcl,5_3_eco,$(TILE_ECO_THREADS)))
 
 # Final database, netlist and parasitics, then the GDS and its picture.
 # KLayout finds a .lyt's LEF files from the DEF's folder, and a GDS streamed
@@ -179,8 +181,8 @@ TILE_MERGE := klayout -zz -rd design_name=iq_tile -rd in_def=$(TILE_BUILD)/6_fin
 tile-reroute: tile-eco
 	$(call stamp_run,$(TILE_BUILD)/5_4_reroute.sha256,$(TILE_BUILD)/5_4_reroute.odb,\
 	  $(TILE_BUILD)/5_3_eco.sha256 $(TILE_SETUP) $(TILE_FLOW)/common.tcl $(TILE_FLOW)/reroute.tcl flow/eco_crossing.tcl,\
-	  $(TILE_TOOLS) threads $(TILE_ROUTE_THREADS),\
-	  $(call tile_run,$(TILE_FLOW)/reroute.tcl,5_4_reroute,$(TILE_ROUTE_THREADS)))
+	  $(TILE_TOOLS) threads $(TILE_ECO_THREADS),\
+	  $(call tile_run,$(TILE_FLOW)/reroute.tcl,5_4_reroute,$(TILE_ECO_THREADS)))
 
 tile-final: tile-reroute
 	$(call tile_stage,6_final,5_4_reroute,$(TILE_FLOW)/final.tcl,\
