@@ -152,12 +152,103 @@ passed every group: equiv and rtl 5 of 5 items each (compared with
 ``scan_en`` = 0, the scan outputs left out), structure 6 of 6, crossings
 5 of 5, size 2 of 2 (34,524 cells at synthesis).
 
+The tile's outline
+==================
+
+The tile above was 96.66 um on a side, not the 96.12 um from which the
+block's outline was fixed at RTL freeze. Its floorplan then sized the core
+from the cells at 52%, and the repaired RTL's cells (4,705.4 um2 after
+the scan swap, 36.2 um2 of taps) rounded to 354 rows instead of 352::
+
+    [INFO FLW-0003] cells 4705.4 um2, taps 36.2 um2, core 95.58 um, die 96.66 um, utilisation 51.9%
+
+The top built on its final views (``make top-route-global``, 8 threads,
+37 min from synthesis) was therefore 233.32 x 466.64 um, with the spine
+at 11.61 um and the row channels at 7.98, 11.676 and 7.98 um. Its
+global route had no overflow, but read -2,392.4 ps before repair and
+-1,815.1 ps after, hold -250.4 ps, against -988.8 ps, -934.2 ps and
+-40.4 ps on the eleventh top. The worst path runs from the registered
+flush through tile 6's grant record and the merges to a wake-bus queue
+register, and its nets beside the hub are detoured: ``net12709``, whose
+five pins lie within x = 74 to 113 um and y = 220 to 238 um, has guides
+from x = 13.7 to 123.1 um and up to y = 326.6 um (223 um on M3, 157 um
+on M2), and drives 76.1 fF with 482 ps of wire delay.
+
+Commit 349135a fixes the tile's core at 352 rows (95.04 um), so the
+block keeps its outline; the cells fill 52.5% of it, inside the
+floorplan check's 52% +- 2. The tile was rebuilt from its floorplan.
+This top was not routed further.
+
+A top placed on the new tile's floorplan views showed the ring node and
+the event counters in the west strip beside tile row 1, where the
+eleventh top had them at the west end of the hub's channel, as on the
+96.66 um top. Its tree stage failed, as such a run must: the floorplan
+views carry no clock latency, and hold repair stopped at the buffer limit
+(``RSZ-0060`` after 2,448 buffers, hold -685.6 ps).
+
+Shorts in the first tile's ECO route
+====================================
+
+The whole sign-off runs of the 96.66 um tile (func and shift, ``-j 3``
+each) were stopped once their LVS groups had failed, since the tile was
+to be rebuilt::
+
+    FAIL  lvs          6 of 7 items passed, 346 s
+            fail shorts: 3 shorts: VSS to u_wakeup/net11795, u_select/_03487_ to u_select/net12890 to u_select/net13001 to u_select/net13074, net18551 to net20031
+
+These are the ECO route's markers inside the core. The ECO routes only
+the changed nets and those crossing new cells' pins, and its router
+leaves every net that keeps its wires alone, so a short between a
+rerouted net (``u_select/net13001``, with guides) and kept nets stood to
+its last pass. Of the 14 markers that were not against the edge ring
+alone, 7 were shorts.
+
+Stage ``5_4_reroute`` (commit 123b61c, ``flow/iq_tile/reroute.tcl``)
+now follows the ECO: the signal nets that those markers name, and every
+net with a wire or via within 1 um of one, lose their wires, get guides
+from a global route of the whole tile and are routed again with all
+other wires kept and the edge ring's obstructions put back. An
+incremental global route gave no guides to 447 of the 470 nets, whose
+pins had not changed, so the stage routes the tile globally. On the
+96.66 um tile's ECO database (6 threads, 67 min, 32 GB at its peak):
+
+=======================================  ==========  ==============
+Markers                                  ECO route   reroute stage
+=======================================  ==========  ==============
+against the edge ring alone              7           11
+inside the layout                        14          4
+shorts among them                        7           0
+=======================================  ==========  ==============
+
+The four left are one end-of-line spacing between ``net165`` and
+``u_payload/_03464_`` on M4 at (73.61, 73.20) um. The router went from
+10,685 markers after pass 0 to 15 after pass 8 and held there to pass
+16.
+
+Tile rebuilt at 352 rows
+========================
+
+``make tile-views`` on commit ae33ec4, 8 threads, the detailed route on
+14 (``TILE_ROUTE_THREADS``; it peaked at 17 GB on 8) and the ECO and
+reroute stages on 6.
+
+==================  ========  ==================================================
+Stage               seconds   result
+==================  ========  ==================================================
+2_floorplan         14        core 95.04 um, 52.5%
+3_place_global      434
+3_check             64
+3_place             473
+4_cts               1,401     setup -351.5 ps at SS, -100.0 at FF, TNS -331.8 ns, hold +1.1 ps at FF, 41,213 cells
+5_1_grt             1,809     overflow 0; setup -387.1 ps at SS, -294.0 at FF, TNS -446.7 ns, hold -4.1 ps at FF, 41,386 cells, 63.1%
+5_2_route           7,934     49 passes on 14 threads; 24,550, 5,807, 5,246, 288, 73, 53, 22 and 6 markers after passes 0 to 7, 4 from then on, all M4 spacing between a pin net's wire and the edge ring's obstructions
+==================  ========  ==================================================
+
+The route peaked at 16.6 GB on 14 threads and took 7,934 s, against
+8,553 s on 8 threads for the 96.66 um tile, with a CI run beside it for
+32 minutes. ``.ci/run`` in a clean worktree of commit ae33ec4 with an empty HOME,
+beside this route: 18 passed, 0 failed, in 31 min 45 s.
+
 Not done
 ========
 
-Both levels' whole sign-off runs, the top's layout of the repaired RTL
-and flat timing have not run, since the tile's layout alone took about
-4 h 46 min on this machine; the top's build was started on the tile's
-final views and stopped during its synthesis, to free the cores for CI. The equivalence checks have
-not read final netlists of the repaired RTL. The pending rows of the tile
-and the top still give the figures of the layout before the repair.

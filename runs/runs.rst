@@ -101,6 +101,12 @@ tile, repaired RTL         clock tree           -325.8      -323.6      +9.3    
 tile, repaired RTL         global route         -474.9      -562.4      -5.8        0          n/r     5,683      ``rtl_repair.rst``
 tile, repaired RTL         route, 49 passes     n/r         n/r         n/r         0          5       5,683      ``rtl_repair.rst``
 tile, repaired RTL         final, from the ECO  -407.9      -553.7      +3.6        n/r        21      5,694      ``rtl_repair.rst``
+top, 96.66 um tile         global route         -2,392.4    -3,042.8    -250.4      0          n/r     n/k        ``rtl_repair.rst``
+top, 96.66 um tile         after repair         -1,815.1    -2,962.8    -250.4      0          n/r     n/k        ``rtl_repair.rst``
+tile 96.66 um, reroute     reroute, 16 passes   n/r         n/r         n/r         n/r        15      n/r        ``rtl_repair.rst``
+tile, 352 rows             clock tree           -351.5      -331.8      +1.1        n/r        n/r     5,554      ``rtl_repair.rst``
+tile, 352 rows             global route         -387.1      -446.7      -4.1        0          n/r     5,660      ``rtl_repair.rst``
+tile, 352 rows             route, 49 passes     n/r         n/r         n/r         0          4       5,660      ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``

@@ -11,15 +11,18 @@ SystemVerilog through ORFS synthesis and the project's own OpenROAD stages.
 
 The design is **not signed off**. The RTL was repaired after the tenth top
 was built (section RTL freeze), and the tile's port budgets now follow the
-specification's table. The layout of the repaired RTL has reached the
-tile's final database (`runs/rtl_repair.rst`): setup -407.9 ps at SS in
-its final stage's report (-380.5 ps before the repair), hold +3.6 ps at
-FF, 15 pins over the slew limit, and 21 router markers after its ECO
-route, 11 of them in one spot of M3 and M4 inside the core; its
-equivalence, RTL-to-netlist, structure and crossing checks pass on that
-database. Neither level's whole sign-off run and none of the top's layout
-has run on the repaired RTL, so every other layout and sign-off figure below is of the RTL and
-tile budgets before the repair. Both levels have
+specification's table. The first layout of the repaired RTL gave a tile of
+96.66 um, since its floorplan sized the core from the grown cells, and so
+a block of 233.32 x 466.64 um against the outline fixed at RTL freeze; its
+ECO route also left shorts that sign-off's LVS read (`runs/rtl_repair.rst`).
+The tile's core is now fixed at 352 rows (96.12 um tile, 52.5% utilised),
+and a reroute stage after the ECO routes again the nets at the ECO route's
+last markers. The tile is being rebuilt on both changes: its global route
+reads -387.1 ps at SS with no overflow, its detailed route ends with 4
+markers, all against the edge ring's keep-out, and the rest of its layout, the
+top's layout and both levels' whole sign-off runs have not run on the
+repaired RTL, so every other layout and sign-off figure below is of the
+RTL and tile budgets before the repair. Both levels have
 had a final database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
 columns, routes to three markers against its own keep-out, which the
@@ -101,7 +104,7 @@ commit ad1b28e with the abstract of a645457.
 | Setup and hold in shift and capture, top | slack >= 0 | shift setup +2,079.4 ps at SS, capture hold +6.9 ps at FF, placement parasitics; eighth top in sign-off, shift setup -230.5 ps at SS (+285.5 at TT), hold -416.3 to -458.6 ps, capture setup -303.0 ps at SS, hold -479.3 to -501.9 ps; ninth top, setup met in both, hold -1.7 to -25.3 ps on a few scan inputs | `runs/top_clock.rst` run F, `runs/top_strip.rst` |
 | Cells a tile | about 24,000 (estimate) | 41,933 in the final tile (33,758 at the first synthesis at ENTRIES 10) | `runs/tile_final.rst`, `runs/synthesis_entries.rst` |
 | Cells in the top | about 13,000 (estimate) | 16,552 at synthesis, with the grant merge | `runs/flat_place_t3.rst` |
-| Tile utilisation, square | 52% | 52.0% at the floorplan (96.12 um side), 62.4% in the final tile | `runs/tile_place_t3.rst`, `runs/tile_final.rst` |
+| Tile utilisation, square | 52% | 52.0% at the floorplan (96.12 um side), 62.4% in the final tile; 52.5% for the repaired RTL at the same side, frozen with the outline, 63.1% at its global route | `runs/tile_place_t3.rst`, `runs/tile_final.rst`, `runs/rtl_repair.rst` |
 | Block outline | 2:1 | 232.24 x 464.48 um, (2t + 40) x (4t + 80) for t = 96.12 um, frozen | `runs/top_route.rst`, specification section 13 |
 | Channels | at most 12 um | spine 11.83 um, row channels 11.98 um; eighth top, spine 11.826 um, row channels 7.992, 11.976 and 7.992 um | `flow/check_floorplan.tcl` on the placed databases of 6be20ac, `runs/flat_place_t3.rst`; on the eighth top's placement, `runs/top_strip.rst` |
 | Tile pins on the top's tracks | all | 0 pins off track in either column | `flow/check_floorplan.tcl` on 6be20ac, `runs/flat_place_t3.rst` |
@@ -312,7 +315,7 @@ package `rumur`).
 | `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes, cut back the wires that end beside a neighbouring M5 pin's inner end, and refuse an abstract with a stray M2 wire |
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
-| `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, final database and GDS, and its views from the final database |
+| `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-reroute`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, a new route of the nets at the ECO route's last markers, final database and GDS, and its views from the final database |
 | `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew, setup and hold repair on the route's wires, then a new route of the whole netlist, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`), final database with its SPEF, GDS and layout picture |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation, which also reads every register through the ring after power-up |
