@@ -242,13 +242,55 @@ Stage               seconds   result
 4_cts               1,401     setup -351.5 ps at SS, -100.0 at FF, TNS -331.8 ns, hold +1.1 ps at FF, 41,213 cells
 5_1_grt             1,809     overflow 0; setup -387.1 ps at SS, -294.0 at FF, TNS -446.7 ns, hold -4.1 ps at FF, 41,386 cells, 63.1%
 5_2_route           7,934     49 passes on 14 threads; 24,550, 5,807, 5,246, 288, 73, 53, 22 and 6 markers after passes 0 to 7, 4 from then on, all M4 spacing between a pin net's wire and the edge ring's obstructions
+5_3_eco             2,818     on the route's wires: setup -394.6 ps at SS, hold +1.1 ps at FF, 77 pins over the slew limit at SS and 16 clock pins over 60 ps before; 2 leaves split, 17 slew repeaters, 41 hold buffers, 420 nets routed again in 7 passes (6,890, 343, 193, 15, 10, 10, 6 markers), all 6 left against the edge ring
+5_4_reroute         108       no marker inside the layout, so no net routed again
+6_final             307       setup -396.0 ps at SS, -234.9 at TT, -197.2 at FF, TNS -509.8 ns, hold +6.0 ps at FF, 41,480 cells, 5,668.3 um2 (63.2%), 23.9% SLVT, 0.97% hold buffers, 23 pins over the slew limit at SS, no clock pin over 60 ps
+6_gds               34
 ==================  ========  ==================================================
+
+The final stage's worst path runs from ``bcast_tag[26]`` to a source vector
+register of entry 6 (-396.0 ps); the grant records from ``tile_id`` read
+-391.0 ps, against -407.9 ps and -378.6 ps on the 96.66 um tile. The
+reroute stage's report for a database without inner markers gives 0
+markers against the ring, where 6 stand; it now gives the ECO route's
+count there.
 
 The route peaked at 16.6 GB on 14 threads and took 7,934 s, against
 8,553 s on 8 threads for the 96.66 um tile, with a CI run beside it for
 32 minutes. ``.ci/run`` in a clean worktree of commit ae33ec4 with an empty HOME,
 beside this route: 18 passed, 0 failed, in 31 min 45 s.
 
+``make tile-views`` wrote the abstract and the three corners' models
+(1,050 s). The stages from the route to the views took 3 h 24 min. The
+layout picture is ``runs/pictures/iq_tile_route_rows352.png``.
+
+<img src="pictures/iq_tile_route_rows352.png" width="300" alt="routed tile at 352 rows">
+
+``signoff run signoff/iq_tile.toml --only
+lock,equiv,rtl,structure,crossings,size,routing,drc,lvs -j 5`` on the
+final database passed every group it ran: lock, size, structure, equiv
+(5 of 5), crossings (5 of 5), LVS (7 of 7, no short), routing (6 of 6),
+rtl (5 of 5) and DRC (3 of 3, 1,175 s).
+
+Top on the rebuilt tile's tree-stage views
+==========================================
+
+While the tile's views were written, the top was built to its global
+route on the tile's tree-stage views (``TILE_VIEWS=tile-views-cts``, 8
+threads), whose clock latency stands about 40 ps above a routed tile's.
+The tree read -790.3 ps after legalisation, hold +4.1 ps, against
+-1,044.2 ps on the 96.66 um top's final views and -799.1 ps on the
+eleventh top's. The global route overflowed by 16 before repair and by
+none after the full route of the repaired netlist; it read -1,297.7 ps
+before repair and -1,268.2 ps after, hold -15.0 ps. The ring node and
+the event counters stand in the west strip beside row 0, as on the
+eleventh top. The top's build on the final views was started at the end
+of the session.
+
 Not done
 ========
 
+The top's layout on the tile's final views, both levels' whole sign-off
+runs, flat timing and the equivalence checks on the top's final netlists
+have not run. The pending rows of the
+tile and the top still give the figures of the layout before the repair.

@@ -107,6 +107,11 @@ tile 96.66 um, reroute     reroute, 16 passes   n/r         n/r         n/r     
 tile, 352 rows             clock tree           -351.5      -331.8      +1.1        n/r        n/r     5,554      ``rtl_repair.rst``
 tile, 352 rows             global route         -387.1      -446.7      -4.1        0          n/r     5,660      ``rtl_repair.rst``
 tile, 352 rows             route, 49 passes     n/r         n/r         n/r         0          4       5,660      ``rtl_repair.rst``
+tile, 352 rows             ECO route, 7 passes  -396.0      -509.8      +6.0        n/r        6       5,668      ``rtl_repair.rst``
+tile, 352 rows             final, from reroute  -396.0      -509.8      +6.0        n/r        6       5,668      ``rtl_repair.rst``
+top, tree-stage views      clock tree           -790.3      -1,453.2    +4.1        n/r        n/r     n/k        ``rtl_repair.rst``
+top, tree-stage views      global route         -1,297.7    -2,266.2    -20.4       16         n/r     n/k        ``rtl_repair.rst``
+top, tree-stage views      after repair         -1,268.2    -2,421.4    -15.0       0          n/r     n/k        ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``

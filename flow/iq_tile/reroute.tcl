@@ -159,7 +159,7 @@ if {[dict size $targets]} {
   foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 } else {
   set left 0
-  set left_ring 0
+  set left_ring $ring_markers
 }
 utl::info FLW 88 "after this route: $left markers inside the layout, $left_ring against the edge ring alone; $ring_markers of the ECO route stood against the ring alone"
 set antennas [check_antennas -report_file $build/reports/5_4_reroute_antennas.txt]
