@@ -4,8 +4,6 @@
 
 # The ECO route (eco.tcl) leaves alone every net that keeps its wires, so a
 # marker between a rerouted net and a kept one can stand to its last pass.
-# On the repaired RTL's tile it ended with shorts and spacing markers inside
-# the core, which sign-off's LVS read as three shorts (runs/rtl_repair.rst).
 # This stage routes again every signal net that such a marker names, and
 # every net with a wire or via near one, from new global routes, with all
 # other wires kept.
