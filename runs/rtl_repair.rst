@@ -284,13 +284,32 @@ eleventh top's. The global route overflowed by 16 before repair and by
 none after the full route of the repaired netlist; it read -1,297.7 ps
 before repair and -1,268.2 ps after, hold -15.0 ps. The ring node and
 the event counters stand in the west strip beside row 0, as on the
-eleventh top. The top's build on the final views was started at the end
-of the session.
+eleventh top.
+
+Top on the rebuilt tile's final views
+=====================================
+
+``make top-route-global`` on commit 8c8f5f3 (8 threads, 20 min from
+synthesis, 16,421 top cells):
+
+==================  ========  ==================================================
+Stage               seconds   result
+==================  ========  ==================================================
+1_synth             126
+3_1_place_global    194
+4_1_cts             193       tree -1,055.8 ps; after repair and legalisation -1,009.0 ps, hold +5.0 ps
+5_1_grt             279       overflow 0; setup -1,095.7 ps before repair and -1,032.5 ps after, TNS -1,895.5 ns, hold -17.2 ps
+==================  ========  ==================================================
+
+Against the 96.66 um top's -1,815.1 ps after repair this is 783 ps
+better, and 98 ps worse than the eleventh top's -934.2 ps. Its picture
+is ``runs/pictures/crookston_iq_route_global_repair.png``. The top's
+detailed route, ECO, final stage and sign-off have not run.
 
 Not done
 ========
 
-The top's layout on the tile's final views, both levels' whole sign-off
+The top's layout past its global route, both levels' whole sign-off
 runs, flat timing and the equivalence checks on the top's final netlists
 have not run. The pending rows of the
 tile and the top still give the figures of the layout before the repair.

@@ -112,6 +112,9 @@ tile, 352 rows             final, from reroute  -396.0      -509.8      +6.0    
 top, tree-stage views      clock tree           -790.3      -1,453.2    +4.1        n/r        n/r     n/k        ``rtl_repair.rst``
 top, tree-stage views      global route         -1,297.7    -2,266.2    -20.4       16         n/r     n/k        ``rtl_repair.rst``
 top, tree-stage views      after repair         -1,268.2    -2,421.4    -15.0       0          n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views  clock tree           -1,009.0    -1,590.7    +5.0        n/r        n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views  global route         -1,095.7    -1,903.1    -17.2       0          n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views  after repair         -1,032.5    -1,895.5    -17.2       0          n/r     n/k        ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``

@@ -22,7 +22,10 @@ final database and views: setup -396.0 ps at SS in its final stage's
 report, hold +6.0 ps at FF, 23 pins over the slew limit, and 6 router
 markers, all against the edge ring's keep-out, which the final database
 does not hold; sign-off's equivalence, RTL-to-netlist, structure,
-crossing, routing, DRC and LVS groups pass on it. The top's layout on it, both levels' whole sign-off runs and
+crossing, routing, DRC and LVS groups pass on it. The top on its final
+views reaches its global route with no overflow, at -1,032.5 ps after
+repair (-934.2 ps on the eleventh top); its detailed route, ECO and final
+stage, both levels' whole sign-off runs and
 flat timing have not run on the repaired RTL, so every other layout and
 sign-off figure below is of the RTL and tile budgets before the repair. Both levels have
 had a final database, GDS and a whole sign-off run. The tile,
