@@ -180,9 +180,9 @@ floorplan check's 52% +- 2. The tile was rebuilt from its floorplan.
 This top was not routed further.
 
 A top placed on the new tile's floorplan views showed the ring node and
-the event counters in the west strip beside tile row 1, where the
-eleventh top had them at the west end of the hub's channel, as on the
-96.66 um top. Its tree stage failed, as such a run must: the floorplan
+the event counters in the west strip beside the south end of tile row
+0, as on the 96.66 um top, where the eleventh top had them at the west
+end of the hub's channel. Its tree stage failed, as such a run must: the floorplan
 views carry no clock latency, and hold repair stopped at the buffer limit
 (``RSZ-0060`` after 2,448 buffers, hold -685.6 ps).
 
@@ -284,7 +284,7 @@ eleventh top's. The global route overflowed by 16 before repair and by
 none after the full route of the repaired netlist; it read -1,297.7 ps
 before repair and -1,268.2 ps after, hold -15.0 ps. The ring node and
 the event counters stand in the west strip beside row 0, as on the
-eleventh top.
+floorplan views' top.
 
 Top on the rebuilt tile's final views
 =====================================

@@ -17,18 +17,18 @@ a block of 233.32 x 466.64 um against the outline fixed at RTL freeze; its
 ECO route also left shorts that sign-off's LVS read (`runs/rtl_repair.rst`).
 The tile's core is now fixed at 352 rows (96.12 um tile, 52.5% utilised),
 and a reroute stage after the ECO routes again the nets at the ECO route's
-last markers. The tile rebuilt on both changes (`runs/rtl_repair.rst`) reaches its
-final database and views: setup -396.0 ps at SS in its final stage's
+last markers. The tile rebuilt on both changes (`runs/rtl_repair.rst`)
+reaches its final database and views: setup -396.0 ps at SS in its final stage's
 report, hold +6.0 ps at FF, 23 pins over the slew limit, and 6 router
 markers, all against the edge ring's keep-out, which the final database
 does not hold; sign-off's equivalence, RTL-to-netlist, structure,
 crossing, routing, DRC and LVS groups pass on it. The top on its final
 views reaches its global route with no overflow, at -1,032.5 ps after
 repair (-934.2 ps on the eleventh top); its detailed route, ECO and final
-stage, both levels' whole sign-off runs and
-flat timing have not run on the repaired RTL, so every other layout and
-sign-off figure below is of the RTL and tile budgets before the repair. Both levels have
-had a final database, GDS and a whole sign-off run. The tile,
+stage, both levels' whole sign-off runs and flat timing have not run on
+the repaired RTL, so every other layout and sign-off figure below is of
+the RTL and tile budgets before the repair. Both levels have had a final
+database, GDS and a whole sign-off run. The tile,
 rebuilt with its north and south pins kept out of the supply straps'
 columns, routes to three markers against its own keep-out, which the
 final database drops, and passes sign-off's routing, DRC and LVS; what
