@@ -433,11 +433,12 @@ ring         ``ring_out_valid`` and ``ring_out_data``     ``SPEC_CTRL`` is 0x000
              are zero, ``ring_in_*`` is ignored, words    core within 20 ring cycles. The ring's
              on the ring are lost. The core keeps its     copies of the core registers are reset to
              threshold.                                   zero and refreshed within four ring
-                                                          cycles. A read before then may return zero
-                                                          or a value from before the reset. Until
-                                                          eight ring cycles after the reset ends a
-                                                          read may also return the value that the
-                                                          register held when the reset began.
+                                                          cycles, or eight in ``capture``. A read
+                                                          before then may return zero or a value
+                                                          from before the reset. Until eight ring
+                                                          cycles after the reset ends a read may
+                                                          also return the value that the register
+                                                          held when the reset began.
 ===========  ===========================================  ==========================================
 
 The first accepted access after each reset is as follows:

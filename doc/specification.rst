@@ -510,7 +510,9 @@ scan group g       ``scan_clk_g``    stopped              4 ns,    4 ns,
 stopped, so the plain clock muxes need no glitch protection.
 With ``scan_en`` low in ``capture``, every register runs as in ``func`` on
 its group's scan clock, and the resets act directly through the bypassed
-synchronisers, so the ports behave as in ``func`` at the 4 ns period.
+synchronisers, so the ports behave as in ``func`` at the 4 ns period, apart
+from the refresh of the ring's copies of the core registers after a ring
+reset (see Resets).
 
 Group clocks
 ------------
@@ -604,10 +606,10 @@ later.
 A reset of the ring domain alone returns ``SPEC_CTRL`` to its default, which
 reaches the core within 20 ring cycles after the reset ends. The scheduler
 keeps running with its previous threshold until then. The ring's copies of the
-core registers are reset to zero and are refreshed within four ring cycles
-after the reset ends. The first refresh may still carry the values that the
-core held when the reset began. A word that is on the ring while its reset is
-asserted is lost.
+core registers are reset to zero and are refreshed within four ring cycles,
+or eight in ``capture``, after the reset ends. The first refresh may still
+carry the values that the core held when the reset began. A word that is on
+the ring while its reset is asserted is lost.
 
 Floorplan
 =========
