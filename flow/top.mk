@@ -290,6 +290,12 @@ top-route: top-route-global
 # (runs/top_eco_kept.rst), so the whole route stays the default.
 TOP_ECO_PASSES ?= 24
 TOP_ECO_ROUTE  ?= whole
+# TOP_ECO_THREADS sets the ECO's detailed router's threads: 14 of the 15
+# cores, since nothing else of the top's build runs beside it. In
+# 'make signoff' the tile's sign-off runs, started beside the top's build,
+# may still run then. The router's result follows its thread count, which
+# is part of the stage's stamp.
+TOP_ECO_THREADS ?= 14
 TOP_ECO_SCRIPT := $(TOP_FLOW)/eco_route$(if $(filter kept,$(TOP_ECO_ROUTE)),_kept).tcl
 
 .PHONY: top-eco
@@ -304,9 +310,9 @@ top-eco: top-route
 	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
 	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl $(TOP_FLOW)/route_report.tcl,\
-	  $(TOP_ROUTE_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\
-	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_PASSES=$(TOP_ECO_PASSES) \
-	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_FLOW)/eco_detail.tcl \
+	  $(TOP_ECO_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\
+	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ECO_THREADS) TOP_ECO_PASSES=$(TOP_ECO_PASSES) \
+	    openroad -no_init -threads $(TOP_ECO_THREADS) -exit $(TOP_FLOW)/eco_detail.tcl \
 	    > $(TOP_BUILD)/logs/5_5_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_5_eco.log; exit 1; })
 	@cat $(TOP_BUILD)/reports/eco_route.txt $(TOP_BUILD)/reports/eco_detail.txt
 
