@@ -306,10 +306,56 @@ better, and 98 ps worse than the eleventh top's -934.2 ps. Its picture
 is ``runs/pictures/crookston_iq_route_global_repair.png``. The top's
 detailed route, ECO, final stage and sign-off have not run.
 
+Tile's whole sign-off runs
+==========================
+
+``make tile-views`` on commit b16a170 ran the reroute, final and views
+stages again, since the reroute script's comment and report line had
+changed (68, 182 and 582 s). The reroute again routed nothing, and the
+views came out the same: every stage of the top built on them stayed up
+to date under its content stamp.
+
+``signoff run signoff/iq_tile.toml -j 3 --record`` (func) and the same with
+``-D activity=shift -j 2`` ran side by side on that database, beside the
+top's route, in 6,382 and 8,378 s. Both end SIGNOFF OPEN with slack
+and electrical open; every other group that applies passes.
+
+=================  ==================================================
+Group              func
+=================  ==================================================
+slack              setup -396.3 ps at SS (``bcast_tag[26]`` to
+                   ``u_wakeup/vec_q[6][12]``, 2,473 of 5,350
+                   endpoints), -211.5 at TT, -107.1 at FF; outputs
+                   -391.0 ps at SS (``flush_rob[3]`` to
+                   ``grant_info[115]``), -234.9 at TT and -197.2 at FF
+                   (``wr_uop_in[276]`` to ``wr_uop_out[276]``); hold
+                   +26.6, +15.3 and +6.0 ps at SS, TT and FF; shift and
+                   capture setup met
+electrical         23 pins over the slew limit at SS, 9 at TT, 7 at
+                   FF (``input924/A`` 514.9 ps); capacitance met; 244
+                   ports meet logic with no buffer between
+clocks             port skew 32.9 ps at SS (limit 55.6), mean arrival
+                   258 ps; clock-pin slew 56.8 ps at TT (limit 60)
+ir                 0.29% VDD, 0.28% VSS (limit 0.5%)
+power              12.26 mW on ``workload`` at TT
+routing, drc, lvs  0 opens, 0 shorts, 0 DRC rule markers; LVS 7 of 7
+equiv, rtl         5 of 5 each: 2,670 registers equal to the
+                   synthesised netlist, 2,680 to the RTL
+gatesim            24 of 24, synthesised and final netlists
+mutants            30 of 30 caught, 18 of 20 in control logic
+=================  ==================================================
+
+The ECO's slew repair had taken the pins over the limit from 77 to 23.
+The worst, ``input924/A``, sits at the end of a net of about 90 um from a
+repeater (587.3 ps before the ECO). The shift run's groups read the same
+figures apart from power and IR drop, which take the shift activity:
+0.19% VDD and 0.18% VSS on 9.81 mW. The lock group found nothing to compare in these runs; run
+alone (``--only lock``) on the same checkout, it passed at both levels.
+
 Not done
 ========
 
-The top's layout past its global route, both levels' whole sign-off
-runs, flat timing and the equivalence checks on the top's final netlists
-have not run. The pending rows of the
-tile and the top still give the figures of the layout before the repair.
+The top's layout past its global route, its whole sign-off runs, flat
+timing and the equivalence checks on the top's final netlists have not
+run. The top's pending rows still give the figures of the layout before
+the repair.

@@ -109,6 +109,7 @@ tile, 352 rows             global route         -387.1      -446.7      -4.1    
 tile, 352 rows             route, 49 passes     n/r         n/r         n/r         0          4       5,660      ``rtl_repair.rst``
 tile, 352 rows             ECO route, 7 passes  -396.0      -509.8      +6.0        n/r        6       5,668      ``rtl_repair.rst``
 tile, 352 rows             final, from reroute  -396.0      -509.8      +6.0        n/r        6       5,668      ``rtl_repair.rst``
+tile, 352 rows             sign-off, func       -396.3      -311.7      +6.0        n/r        0       5,668      ``rtl_repair.rst``
 top, tree-stage views      clock tree           -790.3      -1,453.2    +4.1        n/r        n/r     n/k        ``rtl_repair.rst``
 top, tree-stage views      global route         -1,297.7    -2,266.2    -20.4       16         n/r     n/k        ``rtl_repair.rst``
 top, tree-stage views      after repair         -1,268.2    -2,421.4    -15.0       0          n/r     n/k        ``rtl_repair.rst``
@@ -183,3 +184,8 @@ column is the ECO route's markers, which for run 6 are all against the
 edge ring's obstructions, which the final database does not hold. The
 fifth top's row is its global route's timing before repair, with the
 tile's tree-stage views.
+
+The rows of the repaired RTL's tile give each stage's own report, hold at
+FF; their DRC column is the router's markers. Its sign-off row gives the
+whole func run at SS: setup of the register endpoints with their total,
+hold at FF, the drc group's rule markers and sign-off's cell area.

@@ -46,19 +46,19 @@ iq_tile-func,bench_load_mix_issue_rate,4
 iq_tile-func,bench_ready_issue_cycles,4
 iq_tile-func,bench_workload_end_ns,3459.4
 iq_tile-func,bench_workload_start_ns,123.4
-iq_tile-func,cell_area_um2,5665.99
+iq_tile-func,cell_area_um2,5668.25
 iq_tile-func,core_area_um2,9032.6
 iq_tile-func,die_area_um2,9239.05
-iq_tile-func,excepted_endpoints,15936
-iq_tile-func,exceptions,5
-iq_tile-func,hold_slack_ns,0.000373
-iq_tile-func,max_delays_ns,5.111
+iq_tile-func,excepted_endpoints,17256
+iq_tile-func,exceptions,6
+iq_tile-func,hold_slack_ns,0.005972
+iq_tile-func,max_delays_ns,9.606
 iq_tile-func,period_ns,1.111
-iq_tile-func,power_mw,11.8072
-iq_tile-func,setup_slack_ns,-0.380418
-iq_tile-func,synth_cells,34533
+iq_tile-func,power_mw,12.2583
+iq_tile-func,setup_slack_ns,-0.396269
+iq_tile-func,synth_cells,34524
 iq_tile-func,timed_endpoints,19744
-iq_tile-func,wire_length_um,442673
+iq_tile-func,wire_length_um,455173
 iq_tile-shift,bench_chain_interval,1
 iq_tile-shift,bench_cycles,3188
 iq_tile-shift,bench_issue_rate,4
@@ -66,16 +66,16 @@ iq_tile-shift,bench_load_mix_issue_rate,4
 iq_tile-shift,bench_ready_issue_cycles,4
 iq_tile-shift,bench_workload_end_ns,3459.4
 iq_tile-shift,bench_workload_start_ns,123.4
-iq_tile-shift,cell_area_um2,5665.99
+iq_tile-shift,cell_area_um2,5668.25
 iq_tile-shift,core_area_um2,9032.6
 iq_tile-shift,die_area_um2,9239.05
-iq_tile-shift,excepted_endpoints,15936
-iq_tile-shift,exceptions,5
-iq_tile-shift,hold_slack_ns,0.000373
-iq_tile-shift,max_delays_ns,5.111
+iq_tile-shift,excepted_endpoints,17256
+iq_tile-shift,exceptions,6
+iq_tile-shift,hold_slack_ns,0.005972
+iq_tile-shift,max_delays_ns,9.606
 iq_tile-shift,period_ns,1.111
-iq_tile-shift,power_mw,9.64552
-iq_tile-shift,setup_slack_ns,-0.380418
-iq_tile-shift,synth_cells,34533
+iq_tile-shift,power_mw,9.80772
+iq_tile-shift,setup_slack_ns,-0.396269
+iq_tile-shift,synth_cells,34524
 iq_tile-shift,timed_endpoints,19744
-iq_tile-shift,wire_length_um,442673
+iq_tile-shift,wire_length_um,455173
