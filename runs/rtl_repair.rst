@@ -346,8 +346,10 @@ mutants            30 of 30 caught, 18 of 20 in control logic
 =================  ==================================================
 
 The ECO's slew repair had taken the pins over the limit from 77 to 23.
-The worst, ``input924/A``, sits at the end of a net of about 90 um from a
-repeater (587.3 ps before the ECO). The shift run's groups read the same
+The worst, ``input924/A`` (587.3 ps before the ECO), is the input buffer
+of the write bus's feedthrough from ``wr_uop_in[276]``: it stands at the
+tile's south edge, and the ECO's repeater below the north pin drives it
+through a BUFx2 73 um away. The shift run's groups read the same
 figures apart from power and IR drop, which take the shift activity:
 0.19% VDD and 0.18% VSS on 9.81 mW. The lock group found nothing to compare in these runs; run
 alone (``--only lock``) on the same checkout, it passed at both levels.
