@@ -86,12 +86,14 @@ if {$unscanned} { utl::error FLW 83 "$unscanned registers have no scan flop" }
 # Chains
 # ----------------------------------------------------------------------------
 # From a net, the next scan elements with the inversions on the way: scan
-# flop SI pins, scan_in pins of hardened blocks and scan_out ports.
+# flop SI pins, scan_in pins of hardened blocks and scan_out ports. The walk
+# goes 64 cells deep, because hold repair and repeaters can put 16 buffers
+# and more on one shift path between distant flops.
 proc next_stage {net} {
   set found {}
   set seen [dict create]
   set front [list [list $net 0]]
-  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
     set next {}
     foreach entry $front {
       lassign $entry net parity
