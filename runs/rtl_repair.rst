@@ -354,10 +354,149 @@ figures apart from power and IR drop, which take the shift activity:
 0.19% VDD and 0.18% VSS on 9.81 mW. The lock group found nothing to compare in these runs; run
 alone (``--only lock``) on the same checkout, it passed at both levels.
 
+Top's route and ECO on the rebuilt tile's final views
+=====================================================
+
+``make top-route`` continued the top above on commit b16a170 (10
+threads), and ``make top-eco`` and ``make top-final`` on 5a50773, which
+gives the ECO's detailed route 14 threads (``TOP_ECO_THREADS``).
+
+==================  ========  ==================================================
+Stage               seconds   result
+==================  ========  ==================================================
+5_2_route           3,196     8 passes on 10 threads; 17,149, 6,764, 5,812, 1,741, 1,026, 601, 433, 336 and 322 markers after passes 0 to 8; peak 9.3 GB
+5_2_parasitics      33
+5_3_eco_setup       65        on the route's wires: setup -1,026.0 ps, 1,616 pins over the slew limit; 471 buffers on 498 nets and 21 repeaters; -996.7 ps after setup repair
+5_4_eco_hold        51        func at FF: hold -68.5 ps on 470 endpoints before, +10.0 ps after 668 hold buffers
+5_5_eco_grt         245       1,175 cells new or resized, 2,201 nets new or changed, overflow 0
+5_5_eco             8,756     24 passes on 14 threads; 13,483, 5,685, 1,428 and 448 markers after passes 0, 1, 3 and 6, 106 after pass 12, 47 from pass 18 on; peak 10.3 GB
+6_final             124       fillers, SPEF
+6_gds               67
+==================  ========  ==================================================
+
+The first route's 322 markers stand where the eleventh top's stood: 246
+of them in the spine between y = 210 and 240 um, 96 in the box at
+x = 120 to 123 um, y = 228 to 231 um (``scripts/marker_boxes.py``).
+131 are shorts, 106 end-of-line keep-outs, mostly on M3. Its route
+converged faster than the eleventh top's, which held 1,602 markers after
+pass 8.
+
+Before hold repair the worst misses at FF were inside ``u_issue_out``
+(-68.5 ps, 4 endpoints) and from ports into ``u_dispatch`` (-45.6 ps, 80
+endpoints).
+
+``make check-floorplan`` on the top's and the tile's placement of this
+build passed every target:
+
+.. code-block:: text
+
+   PASS tile utilisation at the floorplan 52.5% (cells and taps over the core), target 52% +- 2; 59.9% as placed
+   PASS block 2:1: 232.240 x 464.480 um
+   PASS channels at most 12.0 um: spine 11.826, row channel 1 7.992, row channel 2 11.976, row channel 3 7.992
+   PASS tile pins on the top's tracks: 0 pins miss their track
+   PASS top scan: 16 chains through the tiles cover 2162 of 2162 top scan flops
+   PASS shift groups at most 30% of 23522 flops: 26.5% 25.1% 25.0% 23.4%
+   check_floorplan: all targets met
+
+``make check-cells`` on both final databases passed:
+
+.. code-block:: text
+
+   iq_tile        cells   41480  SLVT    9893 (23.85%)  area     5668.3 um2  hold buffers     52.9 um2 ( 0.93%)
+   crookston_iq   cells   25863  SLVT    2513 ( 9.72%)  area     3715.9 um2  hold buffers    233.4 um2 ( 6.28%)
+   block (8 tiles) cells  357703  SLVT   81657 (22.83%)  area    49061.9 um2  hold buffers    656.2 um2 ( 1.34%)
+   check_cells: all targets met
+
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/crookston_iq.toml --only
+lock,equiv,rtl,structure,crossings,size,placement,macros,grid,routing,lvs,corners,parasitics,slack,clocks,electrical,levels,sdc,constrained,exceptions
+-j 6`` (36 min) left out drc, power, ir, the bench and simulation groups
+and the shift configuration, which did not fit in the session. It ends
+SIGNOFF PARTIAL: lock, size, structure, crossings, placement, grid,
+parasitics, corners, macros, exceptions, constrained and sdc pass.
+
+==========  ========================================================
+Group       result
+==========  ========================================================
+slack       setup -1,029.4 ps at SS in func
+            (``u_dispatch.flush_rob_q[5]`` to
+            ``u_tile_2/bcast_valid[0]``, 4,639 of 11,294 endpoints),
+            -562.8 at TT, -316.9 at FF; shift and capture setup met;
+            hold at FF -20.7 ps in func (35 endpoints), -18.4 ps in
+            shift, -48.6 ps in capture (304 endpoints)
+electrical  150 pins over the slew limit at SS, 107 at TT, 92 at FF;
+            ``scan_en`` meets logic with no buffer between
+clocks      port skew 119.6 ps at SS (115 of 1,395 port registers,
+            mean arrival 562.2 ps); clock-pin slew 331.3 ps at TT on
+            124 of 2,162 pins
+routing     47 rule markers (36 M6 shorts at x = 109.7 um, the east
+            core edge of tiles 0, 2 and 4; the rest in the hub's spine
+            crossing), 22 shorts
+lvs         5 shorts, one of them VDD to VSS through ``_02185_`` and
+            ``bcast_tag[47]``; no open net
+equiv       16 of 10,592 tile inputs differ (the scan inputs of tiles
+            0 to 3); outputs, registers (2,162), clocks and resets
+            proved
+rtl         the same 16 tile inputs; 21 of 2,166 registers undecided
+            with differences elsewhere (``u_allocate.pick[16]`` and
+            ``[17]``, 18 bits of ``u_dispatch.tile_free_count``,
+            ``u_event_counters.cancel_count[1]``); outputs (467),
+            clocks and resets (2,163) proved
+levels      the tile's runs end OPEN
+==========  ========================================================
+
+The same equiv and rtl groups, run on the ECO's netlist before its
+detailed route (``-D stage=5_5_eco_grt``), gave the same items. Against
+the placement of the repaired RTL the RTL-to-netlist check leaves one
+register more undecided, ``u_event_counters.cancel_count[1]``.
+
+The M6 shorts stand where the spine's wires meet the ends of the tiles'
+M6 supply straps, which reach to 0.02 um inside the abstract's M6
+obstruction at the core edge; the router reported them as markers from
+its first passes and did not clear them. Hold repair ran in func at FF
+only, so the capture and shift misses at FF were not repaired. The
+clock-pin slew of 331.3 ps is on a leaf of 20 sinks of group 3's clock
+(``u_ring_node.hold``); its cause was not read.
+
+``make scan-map`` on the two final databases first stopped: the trace
+walked 16 cells from a flop and found no scan input, since the ECO's hold
+repair had put 11 hold buffers and 5 repeaters on the shift path from
+``u_issue_out.issue_valid[2]`` to ``issue_uop[106]``. The walk now goes
+64 cells deep, and the map passes its 59 checks on both final databases;
+``doc/scan_map.rst`` is regenerated from them. ``make scan-sim`` on the
+final netlists shifted the tile's 4 chains (765 shift cycles, 77 s) and
+passed; the top's 16 chains in Icarus had not ended after more than half
+an hour, beside CI and flat timing, when the session's runs stopped.
+
+Flat timing of the final netlists (``make flat-timing-final
+TOP_THREADS=3``) ran in func at SS (23 minutes), then at TT and FF side
+by side (about 30 minutes each, beside CI):
+
+==================  ========  ========  ========  ==========
+Path                SS        TT        FF        tenth, SS
+==================  ========  ========  ========  ==========
+loop                -671.8    -255.7    -36.0     -648.4
+snoop, write bus    -464.8    -68.4     +125.4    -417.4
+snoop, broadcast    -935.4    -479.5    -235.9    -933.6
+kill                -703.9    -374.5    -209.3    -687.0
+overall             -1,100.4  -625.2    -364.4    n/r
+==================  ========  ========  ========  ==========
+
+Shift and capture were not run.
+
+The layout picture of the final top is
+``runs/pictures/crookston_iq_route_repair.png``.
+
+<img src="pictures/crookston_iq_route_repair.png" width="300" alt="routed top of the repaired RTL">
+
 Not done
 ========
 
-The top's layout past its global route, its whole sign-off runs, flat
-timing and the equivalence checks on the top's final netlists have not
-run. The top's pending rows still give the figures of the layout before
-the repair.
+The top's shift configuration and the drc, power, IR drop, bench and
+simulation groups of its func configuration have not run on the repaired
+RTL, nor have the reset simulation of the final netlists and flat timing
+in shift and capture. The top's hold in capture and shift, the M6 shorts
+at the west tiles' core edge, the VDD to VSS short among them, and the
+clock-pin slew on group 3's leaf are open.

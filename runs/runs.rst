@@ -116,6 +116,8 @@ top, tree-stage views      after repair         -1,268.2    -2,421.4    -15.0   
 top, 352-row final views  clock tree           -1,009.0    -1,590.7    +5.0        n/r        n/r     n/k        ``rtl_repair.rst``
 top, 352-row final views  global route         -1,095.7    -1,903.1    -17.2       0          n/r     n/k        ``rtl_repair.rst``
 top, 352-row final views  after repair         -1,032.5    -1,895.5    -17.2       0          n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views  route, pass 8        n/r         n/r         n/r         0          322     n/r        ``rtl_repair.rst``
+top, 352-row final views  ECO route, pass 24   -1,029.4    -1,965.0    -48.6       0          47      3,716      ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
@@ -189,3 +191,8 @@ The rows of the repaired RTL's tile give each stage's own report, hold at
 FF; their DRC column is the router's markers. Its sign-off row gives the
 whole func run at SS: setup of the register endpoints with their total,
 hold at FF, the drc group's rule markers and sign-off's cell area.
+
+The top's ECO row of the repaired RTL gives its sign-off run in func at SS
+without the drc group: setup and its total, the worst hold of all modes
+(capture at FF), the router's markers after pass 24 and sign-off's cell
+area of the top's own cells.
