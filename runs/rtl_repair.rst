@@ -453,9 +453,9 @@ the placement of the repaired RTL the RTL-to-netlist check leaves one
 register more undecided, ``u_event_counters.cancel_count[1]``.
 
 The M6 shorts stand where the spine's wires meet the ends of the tiles'
-M6 supply straps, which reach to 0.02 um inside the abstract's M6
-obstruction at the core edge; the router reported them as markers from
-its first passes and did not clear them. Hold repair ran in func at FF
+M6 supply straps, which end 0.02 um inside the edge of the abstract's M6
+obstruction at the core edge; 39 of the router's 47 last markers are M6
+shorts there. Hold repair ran in func at FF
 only, so the capture and shift misses at FF were not repaired. The
 clock-pin slew of 331.3 ps is on a leaf of 20 sinks of group 3's clock
 (``u_ring_node.hold``); its cause was not read.
@@ -496,7 +496,7 @@ Not done
 
 The top's shift configuration and the drc, power, IR drop, bench and
 simulation groups of its func configuration have not run on the repaired
-RTL, nor have the reset simulation of the final netlists and flat timing
-in shift and capture. The top's hold in capture and shift, the M6 shorts
+RTL, nor have the top's shift simulation and the reset simulation of the
+final netlists to their end, and flat timing in shift and capture. The top's hold in capture and shift, the M6 shorts
 at the west tiles' core edge, the VDD to VSS short among them, and the
 clock-pin slew on group 3's leaf are open.
