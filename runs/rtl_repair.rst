@@ -467,8 +467,8 @@ repair had put 11 hold buffers and 5 repeaters on the shift path from
 64 cells deep, and the map passes its 59 checks on both final databases;
 ``doc/scan_map.rst`` is regenerated from them. ``make scan-sim`` on the
 final netlists shifted the tile's 4 chains (765 shift cycles, 77 s) and
-passed; the top's 16 chains in Icarus had not ended after more than half
-an hour, beside CI and flat timing, when the session's runs stopped.
+passed, and the top's 16 chains through the tiles (1,657 shift cycles,
+2,172 s in Icarus, beside CI and flat timing) passed too.
 
 Flat timing of the final netlists (``make flat-timing-final
 TOP_THREADS=3``) ran in func at SS (23 minutes), then at TT and FF side
@@ -496,7 +496,7 @@ Not done
 
 The top's shift configuration and the drc, power, IR drop, bench and
 simulation groups of its func configuration have not run on the repaired
-RTL, nor have the top's shift simulation and the reset simulation of the
-final netlists to their end, and flat timing in shift and capture. The top's hold in capture and shift, the M6 shorts
+RTL, nor have the reset simulation of the final netlists and flat timing
+in shift and capture. The top's hold in capture and shift, the M6 shorts
 at the west tiles' core edge, the VDD to VSS short among them, and the
 clock-pin slew on group 3's leaf are open.
