@@ -468,7 +468,11 @@ repair had put 11 hold buffers and 5 repeaters on the shift path from
 ``doc/scan_map.rst`` is regenerated from them. ``make scan-sim`` on the
 final netlists shifted the tile's 4 chains (765 shift cycles, 77 s) and
 passed, and the top's 16 chains through the tiles (1,657 shift cycles,
-2,172 s in Icarus, beside CI and flat timing) passed too.
+2,172 s in Icarus, beside CI and flat timing) passed too. ``make
+reset-sim-netlist`` on the final netlists passed: 414 samples of the
+control outputs from 40 to 500 ns with none unknown, 80 credits returned
+after reset, and 19 ring reads answered with none unknown or wrong
+(246 s).
 
 Flat timing of the final netlists (``make flat-timing-final
 TOP_THREADS=3``) ran in func at SS (23 minutes), then at TT and FF side
@@ -496,7 +500,10 @@ Not done
 
 The top's shift configuration and the drc, power, IR drop, bench and
 simulation groups of its func configuration have not run on the repaired
-RTL, nor have the reset simulation of the final netlists and flat timing
-in shift and capture. The top's hold in capture and shift, the M6 shorts
+RTL, nor has flat timing in shift and capture. The top's hold in capture and shift, the M6 shorts
 at the west tiles' core edge, the VDD to VSS short among them, and the
 clock-pin slew on group 3's leaf are open.
+
+``.ci/run`` in a clean worktree of commit 8100543 with an empty HOME,
+beside flat timing and the scan simulation: 18 passed, 0 failed, in
+29 min 47 s.

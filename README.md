@@ -64,7 +64,7 @@ and tile budgets before the repair), marked as such.
 | Hold buffers | under 8% of cell area | tile 0.93%, top 6.28%, whole block 1.34% in the final databases | `make check-cells`, `runs/rtl_repair.rst` |
 | Shift group share | at most 30% of flops | 26.5% largest of 23,522 flops | `make check-floorplan` on the placed top, `doc/scan_map.rst` |
 | Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `make scan-sim`, `runs/rtl_repair.rst` |
-| No control output unknown after reset | none | before the repair: 0 unknown of 144 samples on the final netlists | `runs/scan.rst`, `runs/top_final.rst` |
+| No control output unknown after reset | none | 0 unknown of 414 samples on the final netlists | `make reset-sim-netlist`, `runs/rtl_repair.rst` |
 | Static IR drop, tile | 0.5% | 0.29% VDD and 0.28% VSS in func, 0.19% and 0.18% in shift | `runs/rtl_repair.rst` |
 | Static IR drop, top | 1.85% | before the repair: 1.27% in func, 0.80% in shift | `runs/top_eco.rst` |
 
@@ -98,8 +98,8 @@ chain maps, the scan shift simulation and the four-state reset simulation.
 On the repaired RTL the tile's final database, GDS and views pass every
 sign-off group but slack and electrical, in func and in shift; the placed
 databases pass the floorplan check, both final databases the SLVT,
-hold-buffer and scan-map checks, and every chain of both final netlists
-shifts in simulation.
+hold-buffer and scan-map checks, and both final netlists pass the scan
+shift and four-state reset simulations.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -121,9 +121,8 @@ Open, each with its figure in `signoff/pending`:
   over the slew limit at SS; 47 router markers, 39 of them M6 shorts where
   spine wires meet the supply straps' ends at the east core edge of the
   west tiles, and 5 shorts in LVS, one of them VDD to VSS. The top's DRC,
-  power, IR drop and simulation groups, its shift run, the reset
-  simulation of the final netlists and flat timing in shift and capture
-  have not run on the repaired RTL.
+  power, IR drop and simulation groups, its shift run and flat timing in
+  shift and capture have not run on the repaired RTL.
 - Clock insertion over both levels: about 500 ps on the tenth top against
   about 200 ps. The tile's own tree takes about 258 ps of it.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
