@@ -30,9 +30,9 @@ Figures of the repaired RTL come from the runs of `runs/rtl_repair.rst`:
 the tile built on commit ae33ec4 and its whole sign-off runs on b16a170,
 the top built to its global route on 8c8f5f3, routed on b16a170, and taken
 through its ECO, final stage and sign-off run on 5a50773. Where the
-repaired RTL has no figure yet, the
-table gives the tenth top's (`runs/top_eco.rst`, commit ad1b28e, the RTL
-and tile budgets before the repair), marked as such.
+repaired RTL has no figure yet, the table gives the tenth top's
+(`runs/top_eco.rst`, commit ad1b28e, the RTL and tile budgets before the
+repair), marked as such.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ and tile budgets before the repair), marked as such.
 | Tile detailed route | no marker | 6 router markers, all against the edge ring's keep-out, which the final database does not hold; sign-off's routing, DRC and LVS pass | `runs/rtl_repair.rst` |
 | Top global route | no overflow | 0, before and after repair | `runs/rtl_repair.rst` |
 | Top detailed route | no marker | 47 router markers after the ECO's route of 24 passes, 43 of them shorts, 39 on M6 at the tiles' core edge beside the spine; 322 after the first route's 8 passes | `runs/rtl_repair.rst` |
-| Clock insertion over both levels | about 200 ps | tile 258 ps mean at its port registers (SS); before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
+| Clock insertion over both levels | about 200 ps | top's port registers 562 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
 | Setup and hold in shift and capture, tile | slack >= 0 | met at every corner | `runs/rtl_repair.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | setup met; hold -18.4 ps in shift and -48.6 ps in capture at FF | `runs/rtl_repair.rst` |
 | Cells a tile | about 24,000 (estimate) | 41,480 in the final tile, 34,524 at synthesis (ENTRIES 10) | `runs/rtl_repair.rst`, `runs/synthesis_entries.rst` |
@@ -123,8 +123,9 @@ Open, each with its figure in `signoff/pending`:
   west tiles, and 5 shorts in LVS, one of them VDD to VSS. The top's DRC,
   power, IR drop and simulation groups, its shift run and flat timing in
   shift and capture have not run on the repaired RTL.
-- Clock insertion over both levels: about 500 ps on the tenth top against
-  about 200 ps. The tile's own tree takes about 258 ps of it.
+- Clock insertion: the top's port registers receive the clock at 562 ps
+  on average against about 200 ps over both levels. The tile's own tree
+  takes about 258 ps.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
   netlist in the equivalence and RTL-to-netlist checks, since the top's
   flops lead the chains; a pass-through `scan_out` in the tile's RTL would
