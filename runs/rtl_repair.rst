@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Run record: RTL repairs and the tile's specified budgets
-======================================================
+========================================================
 
 Commit 6da1708 mends three faults of the RTL and times the tile with the
 specification's tile pin budgets. This record gives the tests that show
@@ -495,14 +495,60 @@ The layout picture of the final top is
 
 <img src="pictures/crookston_iq_route_repair.png" width="300" alt="routed top of the repaired RTL">
 
+Whole sign-off runs of the top
+------------------------------
+
+``signoff run signoff/crookston_iq.toml -j 6 --record`` (func) and the
+same with ``-D activity=shift`` ran side by side on the final database
+above, on commit f94b2f6, with the tile's whole runs on b16a170 as the
+``[[macro]]`` reports. Each took about 101 minutes; the drc group took
+6,040 s in func and 6,151 s in shift, the last 45 minutes of it beside
+the ECO route of the next section on 14 threads. Both end SIGNOFF OPEN:
+20 groups pass (lock, size, design, structure, crossings, placement,
+grid, macros, corners, parasitics, power, ir, bench, coverage, mutants,
+gatesim, exceptions, constrained, sdc and record), and equiv, rtl,
+routing, drc, lvs, slack, clocks, electrical and levels are open, each
+under its row in ``signoff/pending``. The groups that the partial run
+above also ran gave the same figures.
+
+==========  ========================================================
+Group       result
+==========  ========================================================
+drc         26 markers, all of rule M6.AUX.3 ("M6 may not bend") at
+            x = 109.84 um, the east core edge of tiles 0, 2 and 4,
+            where the router's M6 shorts stand; no other rule broken
+power       113.7 mW in func on the workload at TT, 98.1 mW of it in
+            the tiles; 89.0 mW in shift
+ir          1.28% on VDD and 1.29% on VSS in func, 0.71% and 0.75% in
+            shift, against 1.85%
+mutants     28 of 30 caught, 14 of 20 in control logic (as on the tile)
+gatesim     the synthesised and final netlists pass every bench run
+            from every start
+bench       every run passes; coverage 583 of 583 lines, 154 of 154
+            branches
+==========  ========================================================
+
+The clock-pin slew of 331.3 ps at TT comes from group 3's tree, read
+on the final database with the TT extraction of the partial run: its
+registers in the west strip beside tile row 0 (``u_ring_node.hold``,
+``u_event_counters``, x = 1.7 to 9.2 um) hang on leaves whose buffers
+stand at x = 57 to 116 um, in the row channel between tile rows 0 and 1
+or in the spine, so each such leaf crosses the tile on one wire, with no
+row for a repeater over the tile. Twelve leaves of group 3 carry 112 of the 124 pins over
+the limit (331.3 ps on ``clknet_4_3_0``, whose 20 sinks all stand in the
+west strip and whose buffer stands at x = 116.5 um), and the other 12
+hang on one net driven from x = 57.2 um in the row channel. The ECO
+does not move them; the tree stage would have to keep group 3's leaves
+on one side of the tile.
+
+
 Not done
 ========
 
-The top's shift configuration and the drc, power, IR drop, bench and
-simulation groups of its func configuration have not run on the repaired
-RTL, nor has flat timing in shift and capture. The top's hold in capture and shift, the M6 shorts
-at the west tiles' core edge, the VDD to VSS short among them, and the
-clock-pin slew on group 3's leaf are open.
+Flat timing in shift and capture has not run on the repaired RTL. The
+top's hold in capture and shift, the M6 shorts and M6.AUX.3 markers at
+the west tiles' core edge, the VDD to VSS short among them, and the
+clock-pin slew of group 3's leaves are open.
 
 ``.ci/run`` in a clean worktree of commit 8100543 with an empty HOME,
 beside flat timing and the scan simulation: 18 passed, 0 failed, in

@@ -113,11 +113,12 @@ tile, 352 rows             sign-off, func       -396.3      -311.7      +6.0    
 top, tree-stage views      clock tree           -790.3      -1,453.2    +4.1        n/r        n/r     n/k        ``rtl_repair.rst``
 top, tree-stage views      global route         -1,297.7    -2,266.2    -20.4       16         n/r     n/k        ``rtl_repair.rst``
 top, tree-stage views      after repair         -1,268.2    -2,421.4    -15.0       0          n/r     n/k        ``rtl_repair.rst``
-top, 352-row final views  clock tree           -1,009.0    -1,590.7    +5.0        n/r        n/r     n/k        ``rtl_repair.rst``
-top, 352-row final views  global route         -1,095.7    -1,903.1    -17.2       0          n/r     n/k        ``rtl_repair.rst``
-top, 352-row final views  after repair         -1,032.5    -1,895.5    -17.2       0          n/r     n/k        ``rtl_repair.rst``
-top, 352-row final views  route, pass 8        n/r         n/r         n/r         0          322     n/r        ``rtl_repair.rst``
-top, 352-row final views  ECO route, pass 24   -1,029.4    -1,965.0    -48.6       0          47      3,716      ``rtl_repair.rst``
+top, 352-row final views   clock tree           -1,009.0    -1,590.7    +5.0        n/r        n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views   global route         -1,095.7    -1,903.1    -17.2       0          n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views   after repair         -1,032.5    -1,895.5    -17.2       0          n/r     n/k        ``rtl_repair.rst``
+top, 352-row final views   route, pass 8        n/r         n/r         n/r         0          322     n/r        ``rtl_repair.rst``
+top, 352-row final views   ECO route, pass 24   -1,029.4    -1,965.0    -48.6       0          47      3,716      ``rtl_repair.rst``
+top, 352-row final views   sign-off, func       -1,029.4    -1,965.0    -48.6       n/r        26      3,716      ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
@@ -195,4 +196,5 @@ hold at FF, the drc group's rule markers and sign-off's cell area.
 The top's ECO row of the repaired RTL gives its sign-off run in func at SS
 without the drc group: setup and its total, the worst hold of all modes
 (capture at FF), the router's markers after pass 24 and sign-off's cell
-area of the top's own cells.
+area of the top's own cells. Its sign-off row gives the whole func run
+the same way, with the drc group's rule markers.

@@ -16,10 +16,13 @@ applies to it. The tile is built through its final database, GDS and
 views. Its whole sign-off runs in func and shift pass every group except
 slack and electrical: setup misses by 396.3 ps at SS, hold passes at every
 corner and mode, and 23 pins exceed the slew limit. The top on the tile's
-final views is built through its final database and GDS. Its ECO route
-ends with 47 router markers, and a sign-off run in func without the DRC,
-power and simulation groups reads setup -1,029.4 ps at SS, hold -48.6 ps
-at FF in capture and 5 LVS shorts, one of them between VDD and VSS. The
+final views is built through its final database and GDS. Its whole
+sign-off runs in func and shift end SIGNOFF OPEN: 20 groups pass, among
+them power, IR drop, bench, coverage, mutants and gate simulation. Open
+are setup (-1,029.4 ps at SS) and hold (-48.6 ps at FF in capture), the
+clocks' skew and slew, 150 slew pins, 47 router markers, 26 DRC markers
+and 5 LVS shorts (one of them between VDD and VSS), the tiles' scan
+inputs in the equivalence checks, and the tile's own OPEN verdict. The
 wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
 after three timing attempts. Every open item stands in `signoff/pending`
 with its figure.
@@ -28,8 +31,9 @@ with its figure.
 
 Figures of the repaired RTL come from the runs of `runs/rtl_repair.rst`:
 the tile built on commit ae33ec4 and its whole sign-off runs on b16a170,
-the top built to its global route on 8c8f5f3, routed on b16a170, and taken
-through its ECO, final stage and sign-off run on 5a50773. Where the
+the top built to its global route on 8c8f5f3, routed on b16a170, taken
+through its ECO and final stage on 5a50773, and its whole sign-off runs on
+f94b2f6. Where the
 repaired RTL has no figure yet, the table gives the tenth top's
 (`runs/top_eco.rst`, commit ad1b28e, the RTL and tile budgets before the
 repair), marked as such.
@@ -51,6 +55,7 @@ repair), marked as such.
 | Tile detailed route | no marker | 6 router markers, all against the edge ring's keep-out, which the final database does not hold; sign-off's routing, DRC and LVS pass | `runs/rtl_repair.rst` |
 | Top global route | no overflow | 0, before and after repair | `runs/rtl_repair.rst` |
 | Top detailed route | no marker | 47 router markers after the ECO's route of 24 passes, 43 of them shorts, 39 on M6 at the tiles' core edge beside the spine; 322 after the first route's 8 passes | `runs/rtl_repair.rst` |
+| Top DRC and LVS | no marker, no short | 26 markers, all M6.AUX.3 at the tiles' core edge beside the spine; 5 LVS shorts, one of them VDD to VSS | `runs/rtl_repair.rst` |
 | Clock insertion over both levels | about 200 ps | top's port registers 562 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
 | Setup and hold in shift and capture, tile | slack >= 0 | met at every corner | `runs/rtl_repair.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | setup met; hold -18.4 ps in shift and -48.6 ps in capture at FF | `runs/rtl_repair.rst` |
@@ -66,7 +71,7 @@ repair), marked as such.
 | Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `make scan-sim`, `runs/rtl_repair.rst` |
 | No control output unknown after reset | none | 0 unknown of 414 samples on the final netlists | `make reset-sim-netlist`, `runs/rtl_repair.rst` |
 | Static IR drop, tile | 0.5% | 0.29% VDD and 0.28% VSS in func, 0.19% and 0.18% in shift | `runs/rtl_repair.rst` |
-| Static IR drop, top | 1.85% | before the repair: 1.27% in func, 0.80% in shift | `runs/top_eco.rst` |
+| Static IR drop, top | 1.85% | 1.28% VDD and 1.29% VSS in func, 0.71% and 0.75% in shift | `runs/rtl_repair.rst` |
 
 ## RTL freeze
 
@@ -96,7 +101,9 @@ simulation with wire delays, the constraints of every mode at both levels,
 the floorplan and scan targets on the placed databases, the shift-group and
 chain maps, the scan shift simulation and the four-state reset simulation.
 On the repaired RTL the tile's final database, GDS and views pass every
-sign-off group but slack and electrical, in func and in shift; the placed
+sign-off group but slack and electrical, in func and in shift; the top's
+whole runs pass 20 groups, power, IR drop, bench, coverage, mutants and
+gate simulation among them; the placed
 databases pass the floorplan check, both final databases the SLVT,
 hold-buffer and scan-map checks, and both final netlists pass the scan
 shift and four-state reset simulations.
@@ -120,12 +127,14 @@ Open, each with its figure in `signoff/pending`:
   which the ECO's hold repair, made in func only, does not reach; 150 pins
   over the slew limit at SS; 47 router markers, 39 of them M6 shorts where
   spine wires meet the supply straps' ends at the east core edge of the
-  west tiles, and 5 shorts in LVS, one of them VDD to VSS. The top's DRC,
-  power, IR drop and simulation groups, its shift run and flat timing in
-  shift and capture have not run on the repaired RTL.
+  west tiles, 26 DRC markers (M6.AUX.3) at the same edge, and 5 shorts in
+  LVS, one of them VDD to VSS. Flat timing in shift and capture has not
+  run on the repaired RTL.
 - Clock insertion: the top's port registers receive the clock at 562 ps
   on average against about 200 ps over both levels. The tile's own tree
-  takes about 258 ps.
+  takes about 258 ps. Group 3's registers in the west strip hang on leaves
+  that cross tile row 0 on one wire, with 331.3 ps of clock-pin slew at
+  TT against 60.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
   netlist in the equivalence and RTL-to-netlist checks, since the top's
   flops lead the chains; a pass-through `scan_out` in the tile's RTL would
