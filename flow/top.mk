@@ -281,7 +281,8 @@ top-route: top-route-global
 # ECO on the routed top
 # ----------------------------------------------------------------------------
 # Slew and setup repair at SS on the route's extracted wires, hold repair at
-# FF, then placement of the new cells and a new route of the whole netlist.
+# FF in func and in shift, one session a mode, then placement of the new
+# cells and a new route of the whole netlist.
 # TOP_ECO_PASSES bounds the router: the tenth top's route held 26 to 30
 # markers from pass 21 to 24 and rose to 50 in pass 25 (runs/top_eco.rst).
 # TOP_ECO_ROUTE = kept routes only the changed nets, the nets that cross
@@ -305,8 +306,10 @@ top-eco: top-route
 	$(call top_late_stage,5_3_eco_setup,5_2_parasitics,$(TOP_FLOW)/eco_setup.tcl,\
 	  $(TOP_BUILD)/5_3_eco_setup.odb $(TOP_BUILD)/5_3_eco_setup.changes,,$(TOP_FLOW)/eco_changes.tcl)
 	$(call top_late_stage,5_4_eco_hold,5_3_eco_setup,$(TOP_FLOW)/eco_hold.tcl,\
-	  $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_4_eco_hold.changes,$(TOP_FAST_ENV),$(TOP_FLOW)/eco_changes.tcl)
-	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold,$(TOP_ECO_SCRIPT),\
+	  $(TOP_BUILD)/5_4_eco_hold.odb $(TOP_BUILD)/5_4_eco_hold.changes,$(TOP_FAST_ENV) TOP_ECO_MODE=func,$(TOP_FLOW)/eco_changes.tcl)
+	$(call top_late_stage,5_4_eco_hold_shift,5_4_eco_hold,$(TOP_FLOW)/eco_hold.tcl,\
+	  $(TOP_BUILD)/5_4_eco_hold_shift.odb $(TOP_BUILD)/5_4_eco_hold_shift.changes,$(TOP_FAST_ENV) TOP_ECO_MODE=shift,$(TOP_FLOW)/eco_changes.tcl)
+	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold_shift,$(TOP_ECO_SCRIPT),\
 	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
 	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl $(TOP_FLOW)/route_report.tcl,\

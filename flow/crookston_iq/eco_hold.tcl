@@ -1,14 +1,29 @@
 # ============================================================================
-# eco_hold.tcl : crookston_iq hold repair on the routed top at FF
+# eco_hold.tcl : crookston_iq hold repair on the routed top at FF, one mode
 # ============================================================================
 
-# FF alone, with the tile's FF view (make passes it as TILE_LIB), on the
-# route's extracted wires. The scan inputs of issue_out missed hold by up to
-# 25.3 ps at FF in every mode on the ninth top, where the stages before the
-# route had repaired them on the placement's estimate (runs/top_strip.rst).
-# Their checks are timed in func too, so the func constraints serve.
-set top_input build/crookston_iq/5_3_eco_setup.odb
+# Run once for func and once for shift, in that order, with TOP_ECO_MODE
+# naming the mode, since a session holds one mode's constraints. FF alone,
+# with the tile's FF view (make passes it as TILE_LIB), on the route's
+# extracted wires; cells that the sessions before added have estimated
+# wires.
+#
+# The tree stage repaired shift on the placement's wires only, and the
+# repaired RTL's top, whose ECO repaired func alone, read -18.4 ps of hold
+# at FF in shift in sign-off (runs/rtl_repair.rst). Shift keeps func's
+# margin and buffer bound. Capture is not repaired here: on that top the
+# same repair found 499 capture endpoints, most of them port inputs of
+# u_dispatch and u_wake_bus a few ps short, and stopped at the bound of 2%
+# of the cells after 717 buffers with -26.8 ps left, while the top's hold
+# buffers already took 6.28% of its cell area against the statement of
+# work's 8% (runs/rtl_repair.rst).
+set mode $::env(TOP_ECO_MODE)
+set stages {func {5_3_eco_setup 5_4_eco_hold} shift {5_4_eco_hold 5_4_eco_hold_shift}}
+if {![dict exists $stages $mode]} { utl::error FLW 143 "TOP_ECO_MODE is '$mode', not func or shift" }
+lassign [dict get $stages $mode] from to
+set top_input build/crookston_iq/$from.odb
 set top_corner FF
+set top_sdc constraints/crookston_iq_$mode.sdc
 set ::clock_tree_built 1
 source flow/crookston_iq/setup.tcl
 source flow/crookston_iq/clocks_report.tcl
@@ -17,15 +32,15 @@ source flow/crookston_iq/eco_changes.tcl
 read_spef build/crookston_iq/5_2_route.spef
 read_sdc $top_sdc
 
-set report build/crookston_iq/reports/eco_hold.txt
+set report build/crookston_iq/reports/eco_hold_$mode.txt
 file delete $report
-summary $report "func at FF, before hold repair"
-hold_table $report "Hold misses before repair, func at FF"
+summary $report "$mode at FF, before hold repair"
+hold_table $report "Hold misses before repair, $mode at FF"
 set snapshot [eco_snapshot]
 
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-summary $report "func at FF, after hold repair"
-hold_table $report "Hold misses after repair, func at FF"
+summary $report "$mode at FF, after hold repair"
+hold_table $report "Hold misses after repair, $mode at FF"
 
-eco_write_changes build/crookston_iq/5_4_eco_hold.changes $snapshot
-write_db build/crookston_iq/5_4_eco_hold.odb
+eco_write_changes build/crookston_iq/$to.changes $snapshot
+write_db build/crookston_iq/$to.odb

@@ -24,7 +24,7 @@ proc note {line} {
 # A cell or net that the later session removed again is skipped.
 set changed_cells {}
 set changed_nets [dict create]
-foreach file {5_3_eco_setup.changes 5_4_eco_hold.changes} {
+foreach file {5_3_eco_setup.changes 5_4_eco_hold.changes 5_4_eco_hold_shift.changes} {
   set stream [open build/crookston_iq/$file]
   foreach line [split [read $stream] \n] {
     if {$line eq ""} continue

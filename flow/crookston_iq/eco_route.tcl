@@ -2,7 +2,7 @@
 # eco_route.tcl : crookston_iq placement and global route after the ECO
 # ============================================================================
 
-set top_input build/crookston_iq/5_4_eco_hold.odb
+set top_input build/crookston_iq/5_4_eco_hold_shift.odb
 set ::clock_tree_built 1
 source flow/crookston_iq/setup.tcl
 
@@ -28,6 +28,44 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 note "$destroyed nets lose their wires"
+
+# ----------------------------------------------------------------------------
+# No M6 landing over a tile
+# ----------------------------------------------------------------------------
+# The top routes M7 over the tiles, whose abstract obstructs M6 over the
+# core. A via from M7 down to M6 beside the core's edge lands its M6 pad
+# inside that obstruction, on the ends of the tile's M6 supply straps: the
+# repaired RTL's ECO route ended with 39 such M6 shorts at the east core
+# edge of tiles 0, 2 and 4, one of them joining VDD to VSS in sign-off's
+# LVS (runs/rtl_repair.rst). The cut layer V6 is therefore obstructed over
+# each tile's M6 obstruction and 0.15 um beyond it, so that no M7 wire
+# comes down to M6 closer than that to the core.
+set tech [[ord::get_db] getTech]
+set v6 [$tech findLayer V6]
+set m6 [$tech findLayer M6]
+set margin [expr {int(round(0.15 * [$tech getDbUnitsPerMicron]))}]
+set landings 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "iq_tile"} continue
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} { utl::error FLW 144 "[$inst getName] stands in $orient, which the V6 obstruction does not transform" }
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] ne $m6} continue
+    lassign [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] x1 y1 x2 y2
+    if {$orient in {MY R180}} { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+    if {$orient in {MX R180}} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+    odb::dbObstruction_create $block $v6 \
+      [expr {[$box xMin] + $x1 - $margin}] [expr {[$box yMin] + $y1 - $margin}] \
+      [expr {[$box xMin] + $x2 + $margin}] [expr {[$box yMin] + $y2 + $margin}]
+    incr landings
+  }
+}
+if {!$landings} { utl::error FLW 145 "no tile's abstract obstructs M6; the V6 obstruction has nothing to follow" }
+note "$landings V6 obstructions over the tiles' M6 obstruction"
 
 set_routing_layers -signal M2-M8 -clock M4-M8
 source flow/crookston_iq/route_layers.tcl

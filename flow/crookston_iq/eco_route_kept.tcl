@@ -2,7 +2,7 @@
 # eco_route_kept.tcl : crookston_iq ECO route of the changed nets alone
 # ============================================================================
 
-set top_input build/crookston_iq/5_4_eco_hold.odb
+set top_input build/crookston_iq/5_4_eco_hold_shift.odb
 set ::clock_tree_built 1
 source flow/crookston_iq/setup.tcl
 

@@ -36,6 +36,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 111 "$renamed cells renamed apart from a net of the same name"
 
+# The ECO route's V6 obstructions over the tiles (eco_route.tcl) reach
+# 0.15 um beyond the tiles' M6 obstruction, to keep the router's vias clear
+# of the core's edge. They are a routing aid, not a rule of the kit or of
+# the tile, so they leave the final database, whose wires are then judged
+# against the tiles' own obstructions alone.
+set block [ord::get_db_block]
+set v6 [[[ord::get_db] getTech] findLayer V6]
+set aids 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] ne $v6} continue
+  odb::dbObstruction_destroy $obstruction
+  incr aids
+}
+utl::info FLW 146 "$aids V6 obstructions of the ECO route removed"
+
 write_db build/crookston_iq/6_final.odb
 write_def build/crookston_iq/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] build/crookston_iq/6_final.v
