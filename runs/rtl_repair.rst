@@ -542,13 +542,140 @@ does not move them; the tree stage would have to keep group 3's leaves
 on one side of the tile.
 
 
+Second ECO of the top
+=====================
+
+The whole runs above left two causes in the ECO's reach: hold in shift,
+which the tree stage had repaired on the placement's wires only, and the
+M6 shorts at the tiles' east core edge. The shorts were read on the final
+database: M7 wires run over the tile's edge ring (x = 109.712 um, inside
+tile 0's bounding box, which ends at 110.376 um) and come down by a V6 via
+whose M6 pad lies inside the tile's M6 obstruction (to 109.856 um), on the
+end of the tile's M6 supply strap (to 109.836 um). Commit 57532b0 repairs
+hold in func and then in shift, one session a mode, obstructs V6 over each
+tile's M6 obstruction and 0.15 um beyond it for the ECO's route, and
+removes those obstructions from the final database. A capture session at
+the same margin was tried and left out: it found 499 endpoints, most of
+them port inputs a few ps short, and stopped at the bound of 2% of the
+cells after 717 buffers with -26.8 ps left, while the top's hold buffers
+already took 6.28% of its area against 8%. A func margin of 40 ps, tried
+first to cover the drift of 30.7 ps between the ECO's estimate and
+sign-off, also stopped at that bound (707 buffers).
+
+``make top-eco`` and ``make top-final`` ran from the unchanged route
+(``5_2_route``) in a worktree of commit f94b2f6 with the change, the
+detailed route held back while the whole runs above took the cores and
+beside their last hour.
+
+==================  ========  ==================================================
+Stage               seconds   result
+==================  ========  ==================================================
+5_4_eco_hold        89        func at FF: -68.5 ps before, +10.0 ps after 668 hold buffers, as before
+5_4_eco_hold_shift  86        shift at FF: -3.4 ps on one port input of u_dispatch before, +10.0 ps after 6 hold buffers
+5_5_eco_grt         245       1,181 cells new or resized, 2,209 nets new or changed, 8 V6 obstructions, overflow 0
+5_5_eco             8,589     24 passes on 14 threads; 15,877, 6,099, 1,270 and 421 markers after passes 0, 1, 3 and 6, 94 after pass 12, 22 from pass 22 on; peak 12.5 GB
+6_final             123       fillers, SPEF; the 8 V6 obstructions removed
+6_gds               63
+==================  ========  ==================================================
+
+Of the route's 22 last markers, nine are vias inside the V6 obstruction:
+eight in its 0.15 um margin outside the tiles' cores (x = 109.888 to
+109.984 um at tiles 0 and 2, x = 122.572 to 122.656 um at tile 3), and one,
+``bcast_tag[47]``, inside tile 2's core edge at x = 109.696 um, where its
+M6 pad shorts the tile's VDD strap. Two are shorts in the hub's spine
+crossing (x = 122.6 um, y = 228.7 um), and the rest are M6 and M2 to M4
+spacing to the tiles' obstructions at the same places.
+
+``make check-cells`` on the new final databases passed (top 25,869
+cells, SLVT 9.71%, hold buffers 233.8 um2 or 6.29%; block 22.83% and
+1.34%). ``make scan-map`` on them passed its 59 checks and left
+``doc/scan_map.rst`` unchanged, and ``make reset-sim-netlist`` on the new
+final netlists passed (414 samples with none unknown, 19 ring reads
+right, 247 s). ``make scan-sim`` on them shifted the tile's 4 chains
+(765 shift cycles) and the top's 16 chains through the tiles (1,657 shift
+cycles, 1,941 s) and passed.
+
+Flat timing of the new final netlists in func (``make flat-timing-final
+TOP_THREADS=2 FLAT_MODES=func``, SS alone and then TT and FF, beside the
+sign-off runs below):
+
+==================  ========  ========  ========  ==========
+Path                SS        TT        FF        first ECO, SS
+==================  ========  ========  ========  ==========
+loop                -677.4    -249.6    -26.4     -671.8
+snoop, write bus    -468.6    -86.1     +110.7    -464.8
+snoop, broadcast    -929.4    -479.8    -235.3    -935.4
+kill                -713.8    -390.5    -223.0    -703.9
+overall             -1,101.0  -638.9    -377.3    -1,100.4
+==================  ========  ========  ========  ==========
+
+Shift and capture were not run.
+
+The layout picture of this top is
+``runs/pictures/crookston_iq_route_repair_eco2.png``.
+
+<img src="pictures/crookston_iq_route_repair_eco2.png" width="300" alt="routed top of the repaired RTL after the second ECO">
+
+Whole sign-off runs of the second ECO
+-------------------------------------
+
+``signoff run signoff/crookston_iq.toml -j 6 --record`` (func) and the
+same with ``-D activity=shift`` ran side by side on the second ECO's final
+database, with the flow of commit 57532b0 and the tile's whole runs as the
+``[[macro]]`` reports, beside the scan and flat timing runs above (about 101 minutes each;
+the drc group alone 6,115 s in func). Both end SIGNOFF FAIL through the drc group alone: the
+deck ran 258 rules on 226 of the die's 1,128 windows, as sign-off draws
+them, and found no marker, so that nothing failed under the pending row
+``crookston_iq:drc``, which sign-off then fails ("remove the row"). The row
+is removed. 20 groups pass, as on the first ECO, and equiv, rtl, routing,
+lvs, slack, clocks, electrical and levels are open, each under its row in
+``signoff/pending``.
+
+==========  ========================================================
+Group       result (first ECO's figure in brackets)
+==========  ========================================================
+slack       setup -1,052.2 ps at SS in func
+            (``u_dispatch.flush_rob_q[4]`` to
+            ``u_tile_5/bcast_valid[2]``, 4,653 of 11,294 endpoints)
+            [-1,029.4], -583.2 at TT, -333.3 at FF; shift and capture
+            setup met; hold at FF -18.9 ps in func (27 endpoints,
+            ``u_load_spec.load_phase[0]`` to ``load_phase[5]``)
+            [-20.7] and in shift [-18.4], -59.6 ps in capture (301
+            endpoints, ``u_ring_node.config_copy[3]`` to
+            ``spec_threshold[3]``) [-48.6]
+electrical  154 pins over the slew limit at SS [150], 118 at TT, 99 at
+            FF; ``scan_en`` meets logic with no buffer between
+clocks      port skew 111.6 ps at SS (116 of 1,395 port registers,
+            mean arrival 578.3 ps) [119.6]; clock-pin slew 329.2 ps at
+            TT on 123 of 2,162 pins [331.3 on 124]
+routing     13 rule markers [47] and 3 shorts [22]: ``bcast_tag[47]``
+            to VDD and to tile 2 on M6 and V6 at x = 109.71 um,
+            ``net13657`` to ``net20206`` (M2) and ``net13736`` (M3) at
+            x = 122.6 um, y = 228.7 um; the rest M2 to M6 spacing to
+            the tiles' obstructions at both places
+drc         no marker in the 226 windows [26 M6.AUX.3]
+lvs         2 shorts [5]: ``bcast_tag[47]`` to VDD, and ``net13657``
+            to ``net13736`` and ``net20206``; no open net
+power       113.8 mW in func on the workload at TT, 89.0 mW in shift
+ir          1.35% on VDD and 1.28% on VSS in func [1.28%, 1.29%],
+            0.71% and 0.75% in shift
+equiv       the same 16 tile scan inputs differ
+rtl         the same 16 tile scan inputs; the same 21 registers
+            undecided
+mutants     28 of 30 caught, 14 of 20 in control logic
+==========  ========================================================
+
+Setup at SS came out 22.8 ps worse and capture hold at FF 11.0 ps worse
+than after the first ECO; the paths of the two routes were not compared.
+
 Not done
 ========
 
-Flat timing in shift and capture has not run on the repaired RTL. The
-top's hold in capture and shift, the M6 shorts and M6.AUX.3 markers at
-the west tiles' core edge, the VDD to VSS short among them, and the
-clock-pin slew of group 3's leaves are open.
+Flat timing in shift and capture has not run on the repaired RTL. Hold in
+capture is not repaired after the route. The short of ``bcast_tag[47]``
+onto tile 2's VDD strap, the two signal nets that touch in the hub's spine
+crossing, and the clock-pin slew of group 3's leaves are open. The drc
+group judged the windows that sign-off drew, not the whole die.
 
 ``.ci/run`` in a clean worktree of commit 8100543 with an empty HOME,
 beside flat timing and the scan simulation: 18 passed, 0 failed, in

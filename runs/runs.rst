@@ -119,6 +119,8 @@ top, 352-row final views   after repair         -1,032.5    -1,895.5    -17.2   
 top, 352-row final views   route, pass 8        n/r         n/r         n/r         0          322     n/r        ``rtl_repair.rst``
 top, 352-row final views   ECO route, pass 24   -1,029.4    -1,965.0    -48.6       0          47      3,716      ``rtl_repair.rst``
 top, 352-row final views   sign-off, func       -1,029.4    -1,965.0    -48.6       n/r        26      3,716      ``rtl_repair.rst``
+top, second ECO            ECO route, pass 24   n/r         n/r         +10.0       0          22      n/r        ``rtl_repair.rst``
+top, second ECO            sign-off, func       -1,052.2    -1,973.0    -59.6       n/r        0       3,716      ``rtl_repair.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
@@ -197,4 +199,7 @@ The top's ECO row of the repaired RTL gives its sign-off run in func at SS
 without the drc group: setup and its total, the worst hold of all modes
 (capture at FF), the router's markers after pass 24 and sign-off's cell
 area of the top's own cells. Its sign-off row gives the whole func run
-the same way, with the drc group's rule markers.
+the same way, with the drc group's rule markers. The second ECO's route
+row gives the hold stages' own figure at FF and the router's markers; its
+sign-off row reads as the first ECO's, with the drc group's markers in
+the windows that it ran on.

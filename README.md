@@ -16,13 +16,17 @@ applies to it. The tile is built through its final database, GDS and
 views. Its whole sign-off runs in func and shift pass every group except
 slack and electrical: setup misses by 396.3 ps at SS, hold passes at every
 corner and mode, and 23 pins exceed the slew limit. The top on the tile's
-final views is built through its final database and GDS. Its whole
-sign-off runs in func and shift end SIGNOFF OPEN: 20 groups pass, among
-them power, IR drop, bench, coverage, mutants and gate simulation. Open
-are setup (-1,029.4 ps at SS) and hold (-48.6 ps at FF in capture), the
-clocks' skew and slew, 150 slew pins, 47 router markers, 26 DRC markers
-and 5 LVS shorts (one of them between VDD and VSS), the tiles' scan
-inputs in the equivalence checks, and the tile's own OPEN verdict. The
+final views is built through a second ECO to its final database and GDS.
+Its whole sign-off runs in func and shift pass 20 groups, among them
+power, IR drop, bench, coverage, mutants and gate simulation. The drc
+group found no marker in the windows it ran on, and failed only because
+its pending row, written for the first ECO's 26 markers, was still in
+place; that row is removed and a drc run on its own is recorded in
+`runs/rtl_repair.rst`. Open are setup (-1,052.2 ps at SS) and hold
+(-59.6 ps at FF in capture), the clocks' skew and slew, 154 slew pins, 13
+routing markers and 2 LVS shorts (one of them a signal net to VDD), the
+tiles' scan inputs in the equivalence checks, and the tile's own OPEN
+verdict. The
 wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
 after three timing attempts. Every open item stands in `signoff/pending`
 with its figure.
@@ -31,9 +35,9 @@ with its figure.
 
 Figures of the repaired RTL come from the runs of `runs/rtl_repair.rst`:
 the tile built on commit ae33ec4 and its whole sign-off runs on b16a170,
-the top built to its global route on 8c8f5f3, routed on b16a170, taken
-through its ECO and final stage on 5a50773, and its whole sign-off runs on
-f94b2f6. Where the
+the top built to its global route on 8c8f5f3, routed on b16a170, and
+taken through its second ECO, final stage and whole sign-off runs with the
+flow of commit 57532b0. Where the
 repaired RTL has no figure yet, the table gives the tenth top's
 (`runs/top_eco.rst`, commit ad1b28e, the RTL and tile budgets before the
 repair), marked as such.
@@ -47,31 +51,31 @@ repair), marked as such.
 | Bench coverage | 90% of lines and branches | 583 of 583 lines, 154 of 154 branches | `runs/bench_mutants.rst` |
 | Core clock at SS, 5% OCV, tile | slack >= 0 | -396.3 ps (outputs -391.0 ps), -107.1 ps at FF | `runs/rtl_repair.rst` |
 | Hold at FF, tile | slack >= 0 | +6.0 ps, every corner and mode met | `runs/rtl_repair.rst` |
-| Core clock at SS, top | slack >= 0 | -1,029.4 ps in func (-562.8 ps at TT, -316.9 ps at FF); before the repair -1,161.4 ps on the tenth top | `runs/rtl_repair.rst` |
-| Hold at FF, top | slack >= 0 | -20.7 ps in func, -18.4 ps in shift, -48.6 ps in capture | `runs/rtl_repair.rst` |
-| Wakeup-select loop, flat over both levels | slack >= 0 | -671.8 ps at SS, -255.7 ps at TT, -36.0 ps at FF in func on the final netlists; best -418.1 ps at placement | `runs/rtl_repair.rst`, `runs/flat_place_t3.rst` |
-| Write-cycle snoop, flat | slack >= 0 | -464.8 ps (write bus) and -935.4 ps (broadcast) at SS, +125.4 ps and -235.9 ps at FF, in func on the final netlists | `runs/rtl_repair.rst` |
-| Miss kill, flat | slack >= 0 | -703.9 ps at SS, -209.3 ps at FF, in func on the final netlists | `runs/rtl_repair.rst` |
+| Core clock at SS, top | slack >= 0 | -1,052.2 ps in func (-583.2 ps at TT, -333.3 ps at FF); -1,029.4 ps after the first ECO; before the repair -1,161.4 ps on the tenth top | `runs/rtl_repair.rst` |
+| Hold at FF, top | slack >= 0 | -18.9 ps in func and in shift, -59.6 ps in capture | `runs/rtl_repair.rst` |
+| Wakeup-select loop, flat over both levels | slack >= 0 | -677.4 ps at SS, -249.6 ps at TT, -26.4 ps at FF in func on the final netlists; best -418.1 ps at placement | `runs/rtl_repair.rst`, `runs/flat_place_t3.rst` |
+| Write-cycle snoop, flat | slack >= 0 | -468.6 ps (write bus) and -929.4 ps (broadcast) at SS, +110.7 ps and -235.3 ps at FF, in func on the final netlists | `runs/rtl_repair.rst` |
+| Miss kill, flat | slack >= 0 | -713.8 ps at SS, -223.0 ps at FF, in func on the final netlists | `runs/rtl_repair.rst` |
 | Tile detailed route | no marker | 6 router markers, all against the edge ring's keep-out, which the final database does not hold; sign-off's routing, DRC and LVS pass | `runs/rtl_repair.rst` |
 | Top global route | no overflow | 0, before and after repair | `runs/rtl_repair.rst` |
-| Top detailed route | no marker | 47 router markers after the ECO's route of 24 passes, 43 of them shorts, 39 on M6 at the tiles' core edge beside the spine; 322 after the first route's 8 passes | `runs/rtl_repair.rst` |
-| Top DRC and LVS | no marker, no short | 26 markers, all M6.AUX.3 at the tiles' core edge beside the spine; 5 LVS shorts, one of them VDD to VSS | `runs/rtl_repair.rst` |
-| Clock insertion over both levels | about 200 ps | top's port registers 562 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
+| Top detailed route | no marker | 22 router markers after the second ECO's route of 24 passes, 9 of them against its own V6 obstruction, which the final database does not hold; sign-off reads 13 rule markers and 3 shorts; 47 after the first ECO's route | `runs/rtl_repair.rst` |
+| Top DRC and LVS | no marker, no short | DRC: no marker in the 226 of 1,128 windows that the deck ran on (26 M6.AUX.3 markers after the first ECO); LVS: 2 shorts, `bcast_tag[47]` to VDD at tile 2's core edge and one between signal nets in the hub's spine crossing | `runs/rtl_repair.rst` |
+| Clock insertion over both levels | about 200 ps | top's port registers 578 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
 | Setup and hold in shift and capture, tile | slack >= 0 | met at every corner | `runs/rtl_repair.rst` |
-| Setup and hold in shift and capture, top | slack >= 0 | setup met; hold -18.4 ps in shift and -48.6 ps in capture at FF | `runs/rtl_repair.rst` |
+| Setup and hold in shift and capture, top | slack >= 0 | setup met; hold -18.9 ps in shift and -59.6 ps in capture at FF | `runs/rtl_repair.rst` |
 | Cells a tile | about 24,000 (estimate) | 41,480 in the final tile, 34,524 at synthesis (ENTRIES 10) | `runs/rtl_repair.rst`, `runs/synthesis_entries.rst` |
 | Cells in the top | about 13,000 (estimate) | 16,421 at synthesis | `runs/rtl_repair.rst` |
 | Tile utilisation, square | 52% | 52.5% at the floorplan (96.12 um side, 352 rows), 63.2% in the final tile | `runs/rtl_repair.rst` |
 | Block outline | 2:1 | 232.24 x 464.48 um, (2t + 40) x (4t + 80) for t = 96.12 um | specification section 13 |
 | Channels | at most 12 um | spine 11.83 um, row channels 7.99, 11.98 and 7.99 um | `make check-floorplan` on the placed top, `runs/rtl_repair.rst` |
 | Tile pins on the top's tracks | all | 0 pins off track | `make check-floorplan` on the placed top |
-| SLVT share | under 25% of cells | tile 23.85%, top 9.72%, whole block 22.83% in the final databases | `make check-cells`, `runs/rtl_repair.rst` |
-| Hold buffers | under 8% of cell area | tile 0.93%, top 6.28%, whole block 1.34% in the final databases | `make check-cells`, `runs/rtl_repair.rst` |
+| SLVT share | under 25% of cells | tile 23.85%, top 9.71%, whole block 22.83% in the final databases | `make check-cells`, `runs/rtl_repair.rst` |
+| Hold buffers | under 8% of cell area | tile 0.93%, top 6.29%, whole block 1.34% in the final databases | `make check-cells`, `runs/rtl_repair.rst` |
 | Shift group share | at most 30% of flops | 26.5% largest of 23,522 flops | `make check-floorplan` on the placed top, `doc/scan_map.rst` |
 | Scan chains, every chain shifted | each chain its length | tile 4 of 4 and top 16 of 16 on the final netlists (1,657 shift cycles) | `make scan-sim`, `runs/rtl_repair.rst` |
 | No control output unknown after reset | none | 0 unknown of 414 samples on the final netlists | `make reset-sim-netlist`, `runs/rtl_repair.rst` |
 | Static IR drop, tile | 0.5% | 0.29% VDD and 0.28% VSS in func, 0.19% and 0.18% in shift | `runs/rtl_repair.rst` |
-| Static IR drop, top | 1.85% | 1.28% VDD and 1.29% VSS in func, 0.71% and 0.75% in shift | `runs/rtl_repair.rst` |
+| Static IR drop, top | 1.85% | 1.35% VDD and 1.28% VSS in func, 0.71% and 0.75% in shift | `runs/rtl_repair.rst` |
 
 ## RTL freeze
 
@@ -122,18 +126,20 @@ Open, each with its figure in `signoff/pending`:
 - The tile's slew: 23 pins over the limit at SS after the ECO's repair,
   and 244 ports that meet logic with no buffer between, since the loop
   cannot spare two more stages at the spine pins.
-- The top's timing, slew and routing after its ECO stage: setup
-  -1,029.4 ps at SS, hold at FF -20.7 ps in func and -48.6 ps in capture,
-  which the ECO's hold repair, made in func only, does not reach; 150 pins
-  over the slew limit at SS; 47 router markers, 39 of them M6 shorts where
-  spine wires meet the supply straps' ends at the east core edge of the
-  west tiles, 26 DRC markers (M6.AUX.3) at the same edge, and 5 shorts in
-  LVS, one of them VDD to VSS. Flat timing in shift and capture has not
-  run on the repaired RTL.
-- Clock insertion: the top's port registers receive the clock at 562 ps
+- The top's timing, slew and routing after its second ECO: setup
+  -1,052.2 ps at SS; hold at FF -18.9 ps in func and in shift, where the
+  ECO's repair on the first route's wires left +10 ps, and -59.6 ps in
+  capture, which the ECO does not repair, since a capture repair stopped
+  at its buffer bound; 154 pins over the slew limit at SS; 13 routing
+  markers and 2 LVS shorts: `bcast_tag[47]` comes down by a V6 via inside
+  tile 2's core edge onto the tile's VDD strap, and two signal nets touch
+  in the hub's spine crossing. The drc group ran the deck on 226 of the
+  die's 1,128 windows, as sign-off draws them. Flat timing in shift and
+  capture has not run on the repaired RTL.
+- Clock insertion: the top's port registers receive the clock at 578 ps
   on average against about 200 ps over both levels. The tile's own tree
   takes about 258 ps. Group 3's registers in the west strip hang on leaves
-  that cross tile row 0 on one wire, with 331.3 ps of clock-pin slew at
+  that cross tile row 0 on one wire, with 329.2 ps of clock-pin slew at
   TT against 60.
 - The tiles' scan inputs of tiles 0 to 3 differ from the synthesised
   netlist in the equivalence and RTL-to-netlist checks, since the top's
