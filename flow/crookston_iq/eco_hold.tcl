@@ -8,15 +8,11 @@
 # extracted wires; cells that the sessions before added have estimated
 # wires.
 #
-# The tree stage repaired shift on the placement's wires only, and the
-# repaired RTL's top, whose ECO repaired func alone, read -18.4 ps of hold
-# at FF in shift in sign-off (runs/rtl_repair.rst). Shift keeps func's
-# margin and buffer bound. Capture is not repaired here: on that top the
-# same repair found 499 capture endpoints, most of them port inputs of
-# u_dispatch and u_wake_bus a few ps short, and stopped at the bound of 2%
-# of the cells after 717 buffers with -26.8 ps left, while the top's hold
-# buffers already took 6.28% of its cell area against the statement of
-# work's 8% (runs/rtl_repair.rst).
+# The tree stage repairs shift on the placement's wires only, so shift is
+# repaired here too, with func's margin and buffer bound. Capture is not:
+# a capture session at this margin stops at the bound of 2% of the cells
+# with misses left, and the top's hold buffers take 6.3% of its cell area
+# against the statement of work's 8% (runs/rtl_repair.rst).
 set mode $::env(TOP_ECO_MODE)
 set stages {func {5_3_eco_setup 5_4_eco_hold} shift {5_4_eco_hold 5_4_eco_hold_shift}}
 if {![dict exists $stages $mode]} { utl::error FLW 143 "TOP_ECO_MODE is '$mode', not func or shift" }

@@ -34,12 +34,11 @@ note "$destroyed nets lose their wires"
 # ----------------------------------------------------------------------------
 # The top routes M7 over the tiles, whose abstract obstructs M6 over the
 # core. A via from M7 down to M6 beside the core's edge lands its M6 pad
-# inside that obstruction, on the ends of the tile's M6 supply straps: the
-# repaired RTL's ECO route ended with 39 such M6 shorts at the east core
-# edge of tiles 0, 2 and 4, one of them joining VDD to VSS in sign-off's
-# LVS (runs/rtl_repair.rst). The cut layer V6 is therefore obstructed over
-# each tile's M6 obstruction and 0.15 um beyond it, so that no M7 wire
-# comes down to M6 closer than that to the core.
+# inside that obstruction, on the ends of the tile's M6 supply straps. The
+# cut layer V6 is therefore obstructed over each tile's M6 obstruction and
+# 0.15 um beyond it. The detailed router treats the obstruction as a rule
+# that it may still break: each via it leaves inside is one of its markers
+# (runs/rtl_repair.rst). final.tcl removes the obstructions again.
 set tech [[ord::get_db] getTech]
 set v6 [$tech findLayer V6]
 set m6 [$tech findLayer M6]
