@@ -627,7 +627,16 @@ the drc group alone 6,115 s in func). Both end SIGNOFF FAIL through the drc grou
 deck ran 258 rules on 226 of the die's 1,128 windows, as sign-off draws
 them, and found no marker, so that nothing failed under the pending row
 ``crookston_iq:drc``, which sign-off then fails ("remove the row"). The row
-is removed. 20 groups pass, as on the first ECO, and equiv, rtl, routing,
+is removed. ``signoff run signoff/crookston_iq.toml --only lock,drc -j 14``
+on the same database with the row removed then passed drc (2,027 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2027 s
+           note: the deck ran on 226 of the die's 1128 windows; --seed draws others
+           note: 127458 markers lie in 17 rules that stock blocks break too, and are not judged
+
+20 groups pass in the whole runs, as on the first ECO, and equiv, rtl, routing,
 lvs, slack, clocks, electrical and levels are open, each under its row in
 ``signoff/pending``.
 
@@ -677,6 +686,5 @@ onto tile 2's VDD strap, the two signal nets that touch in the hub's spine
 crossing, and the clock-pin slew of group 3's leaves are open. The drc
 group judged the windows that sign-off drew, not the whole die.
 
-``.ci/run`` in a clean worktree of commit 8100543 with an empty HOME,
-beside flat timing and the scan simulation: 18 passed, 0 failed, in
-29 min 47 s.
+``.ci/run`` in a clean worktree of commit 89a8fa7 with an empty HOME,
+beside the drc run: 18 passed, 0 failed, in about 34 minutes.

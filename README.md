@@ -21,8 +21,8 @@ Its whole sign-off runs in func and shift pass 20 groups, among them
 power, IR drop, bench, coverage, mutants and gate simulation. The drc
 group found no marker in the windows it ran on, and failed only because
 its pending row, written for the first ECO's 26 markers, was still in
-place; that row is removed and a drc run on its own is recorded in
-`runs/rtl_repair.rst`. Open are setup (-1,052.2 ps at SS) and hold
+place; with the row removed, a drc run on its own passes
+(`runs/rtl_repair.rst`). Open are setup (-1,052.2 ps at SS) and hold
 (-59.6 ps at FF in capture), the clocks' skew and slew, 154 slew pins, 13
 routing markers and 2 LVS shorts (one of them a signal net to VDD), the
 tiles' scan inputs in the equivalence checks, and the tile's own OPEN
@@ -107,7 +107,8 @@ chain maps, the scan shift simulation and the four-state reset simulation.
 On the repaired RTL the tile's final database, GDS and views pass every
 sign-off group but slack and electrical, in func and in shift; the top's
 whole runs pass 20 groups, power, IR drop, bench, coverage, mutants and
-gate simulation among them; the placed
+gate simulation among them, and its drc group passes on the windows that
+it draws; the placed
 databases pass the floorplan check, both final databases the SLVT,
 hold-buffer and scan-map checks, and both final netlists pass the scan
 shift and four-state reset simulations.
