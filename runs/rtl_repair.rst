@@ -578,6 +578,16 @@ Stage               seconds   result
 6_gds               63
 ==================  ========  ==================================================
 
+The stages' own report lines:
+
+.. code-block:: text
+
+   eco_route.txt   1181 cells new or resized, 2209 nets new or changed
+                   8 V6 obstructions over the tiles' M6 obstruction
+                   overflow 0
+   eco_detail.txt  violations 22
+   6_final.log     [INFO FLW-0146] 8 V6 obstructions of the ECO route removed
+
 Of the route's 22 last markers, nine are vias inside the V6 obstruction:
 eight in its 0.15 um margin outside the tiles' cores (x = 109.888 to
 109.984 um at tiles 0 and 2, x = 122.572 to 122.656 um at tile 3), and one,
@@ -586,9 +596,16 @@ M6 pad shorts the tile's VDD strap. Two are shorts in the hub's spine
 crossing (x = 122.6 um, y = 228.7 um), and the rest are M6 and M2 to M4
 spacing to the tiles' obstructions at the same places.
 
-``make check-cells`` on the new final databases passed (top 25,869
-cells, SLVT 9.71%, hold buffers 233.8 um2 or 6.29%; block 22.83% and
-1.34%). ``make scan-map`` on them passed its 59 checks and left
+``make check-cells`` on the new final databases passed:
+
+.. code-block:: text
+
+   iq_tile        cells   41480  SLVT    9893 (23.85%)  area     5668.3 um2  hold buffers     52.9 um2 ( 0.93%)
+   crookston_iq   cells   25869  SLVT    2513 ( 9.71%)  area     3716.4 um2  hold buffers    233.8 um2 ( 6.29%)
+   block (8 tiles) cells  357709  SLVT   81657 (22.83%)  area    49062.4 um2  hold buffers    656.6 um2 ( 1.34%)
+   check_cells: all targets met
+
+``make scan-map`` on them passed its 59 checks and left
 ``doc/scan_map.rst`` unchanged, and ``make reset-sim-netlist`` on the new
 final netlists passed (414 samples with none unknown, 19 ring reads
 right, 247 s). ``make scan-sim`` on them shifted the tile's 4 chains
