@@ -8,7 +8,7 @@ FINAL_TOP     := build/crookston_iq/6_final
 FLAT_MODES    := func shift capture
 FLAT_CORNERS  := SS TT FF
 
-.PHONY: signoff flat-timing-final check-cells check-cells-bad ir-maps
+.PHONY: signoff flat-timing-final check-cells check-cells-bad ir-maps short-edges short-edges-bad
 
 # ----------------------------------------------------------------------------
 # Flat timing over both final netlists, every mode and corner
@@ -42,6 +42,30 @@ check-cells-bad:
 	  [ $$status -ne 0 ] && [ $$(grep -c '^FAIL' build/check/cells_damaged.log) -eq 2 ] || \
 	    { echo "check_cells passed a damaged tile"; exit 1; }; \
 	  echo "check_cells failed the damaged tile on both targets, as it must"
+
+# ----------------------------------------------------------------------------
+# M1 to M3 spacing at short edges
+# ----------------------------------------------------------------------------
+# signoff/decks/short_edges.drc measures the gaps at short edges that the
+# flow's ASAP7 deck does not report (the ASAP7 design rule manual, section
+# 3.12, rules S.2 to S.5). Sign-off's drc group runs it as an own deck on
+# each level's GDS; these targets run it alone, each GDS whole, and write
+# build/short_edges/LEVEL/summary.txt. They fail on any marker.
+SHORT_EDGES := build/short_edges
+
+short-edges:
+	@status=0; \
+	for level in iq_tile crookston_iq; do \
+	  python3 scripts/short_edges.py --gds build/$$level/6_final.gds --top $$level --out $(SHORT_EDGES)/$$level || status=1; \
+	done; exit $$status
+
+# The deck must find each gap of tests/cases/short_edges_cases.py that lies
+# under its rule, and none of those that meet it.
+short-edges-bad:
+	@mkdir -p $(SHORT_EDGES)/cases
+	$(PYTHON_EXE) tests/cases/short_edges_cases.py --out $(SHORT_EDGES)/cases
+	python3 scripts/short_edges.py --gds $(SHORT_EDGES)/cases/cases.gds --top CASES --out $(SHORT_EDGES)/cases \
+	  --expect $(SHORT_EDGES)/cases/expected.txt
 
 # ----------------------------------------------------------------------------
 # IR drop maps of both levels in func and shift

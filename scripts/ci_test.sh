@@ -34,7 +34,7 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants at both levels, reset,
 # the ring node's counter crossing, the bench on a bad ring node, the tile
-# abstract on a stray ring wire
+# abstract on a stray ring wire, the short-edge deck on its cases
 # ----------------------------------------------------------------------------
 function_checks() {
   signoff_step top_function signoff/crookston_iq.toml --only lock,design,bench,coverage,mutants -j 6
@@ -45,6 +45,7 @@ function_checks() {
   step crossing_sim_bad make crossing-sim-bad
   step bench_bad make bench-bad
   step tile_abstract_bad make tile-abstract-bad
+  step short_edges_bad make short-edges-bad
 }
 
 # ----------------------------------------------------------------------------

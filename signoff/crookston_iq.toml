@@ -32,6 +32,17 @@ odb   = "build/crookston_iq/$stage.odb"
 gds   = "build/crookston_iq/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Own deck
+# ----------------------------------------------------------------------------
+# The flow's ASAP7 deck, which the drc group runs, reports no M1 to M3 gap
+# between a short edge and a long one, nor between a 24 to 36 nm edge and a
+# shorter one (the ASAP7 design rule manual, section 3.12, rules S.2 and
+# S.5). This deck measures the four spacing rules at short edges (S.2 to
+# S.5) on the whole GDS; its items are own/short_edges/RULE.
+[decks]
+own = ["signoff/decks/short_edges.drc"]
+
+# ----------------------------------------------------------------------------
 # Hardened tile
 # ----------------------------------------------------------------------------
 [[macro]]
