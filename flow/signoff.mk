@@ -8,7 +8,7 @@ FINAL_TOP     := build/crookston_iq/6_final
 FLAT_MODES    := func shift capture
 FLAT_CORNERS  := SS TT FF
 
-.PHONY: signoff flat-timing-final check-cells check-cells-bad ir-maps short-edges short-edges-bad
+.PHONY: signoff flat-timing-final check-cells check-cells-bad ir-maps short-edges short-edges-bad short-edges-cells
 
 # ----------------------------------------------------------------------------
 # Flat timing over both final netlists, every mode and corner
@@ -58,6 +58,14 @@ short-edges:
 	for level in iq_tile crookston_iq; do \
 	  python3 scripts/short_edges.py --gds build/$$level/6_final.gds --top $$level --out $(SHORT_EDGES)/$$level || status=1; \
 	done; exit $$status
+
+# The kit's cells alone, each apart from the others: markers here would be
+# the kit's own layout's, in every block that uses the cell.
+short-edges-cells:
+	@mkdir -p $(SHORT_EDGES)/kit
+	$(PYTHON_EXE) scripts/short_edges_cells.py --out $(SHORT_EDGES)/kit/kit_cells.gds \
+	  $(foreach vt,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+	python3 scripts/short_edges.py --gds $(SHORT_EDGES)/kit/kit_cells.gds --top KIT_CELLS --out $(SHORT_EDGES)/kit
 
 # The deck must find each gap of tests/cases/short_edges_cases.py that lies
 # under its rule, and none of those that meet it.

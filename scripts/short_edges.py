@@ -6,9 +6,13 @@
 # a count for each rule, each rule's markers by the cell that holds them,
 # and the first places in top-cell coordinates where the top cell holds
 # them. With --expect FILE ("RULE COUNT" lines) the counts must equal the
-# file's, and any rule that is not named must have none.
+# file's, and any rule that is not named must have none. With --sources
+# each marker of the top cell is also classed by what drew its two edges:
+# a kit cell, a routing via (VIA_VIAnm), a supply via array (any other
+# VIA_ cell), or a wire or strap of the top cell itself; and by whether
+# the two edges belong to one merged shape (a notch) or to two.
 #
-#   python3 scripts/short_edges.py --gds G --top T --out DIR [--expect F]
+#   python3 scripts/short_edges.py --gds G --top T --out DIR [--expect F] [--sources]
 #
 # Exit 0 when the deck ran to its end and (with --expect) the counts match,
 # or (without) when it found nothing; exit 1 on markers, a mismatch, a
@@ -63,8 +67,65 @@ def read_report(report, top):
         xs, ys = zip(*points)
         # The two edges face each other along x (upright edges) or along y.
         gap = abs(points[0][0] - points[2][0]) if points[0][0] == points[1][0] else abs(points[0][1] - points[2][1])
-        markers.append((rule, cell, min(xs), min(ys), max(xs), max(ys), gap))
+        edges = [(points[0], points[1]), (points[2], points[3])]
+        markers.append((rule, cell, min(xs), min(ys), max(xs), max(ys), gap, edges))
     return markers
+
+
+LAYERS = {"M1": 19, "M2": 20, "M3": 30}
+ROUTING_VIA = re.compile(r"^VIA_VIA\d\d$")
+
+
+def source_of(name, top):
+    if name == top:
+        return "wire"
+    if "_ASAP7_" in name:
+        return "cell"
+    if ROUTING_VIA.match(name):
+        return "via"
+    if name.startswith("VIA_"):
+        return "supply via"
+    return name
+
+
+def sources(gds, top, markers):
+    """{rule: Counter of 'source / source'} for the top cell's markers, from the shapes at each edge's middle."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(gds))
+    cell = layout.cell(top)
+    if cell is None:
+        sys.exit(f"short_edges: {gds} has no cell {top}")
+    found = collections.defaultdict(collections.Counter)
+    for rule, holder, *_, edges in markers:
+        if holder != top:
+            continue
+        layer = layout.layer(LAYERS[rule.split(".")[0]], 0)
+        kinds = []
+        # One polygon holds both edges where the gap is a notch of one
+        # shape; it is judged within 1 um of the marker.
+        xs, ys = [x for edge in edges for x, _ in edge], [y for edge in edges for _, y in edge]
+        near = db.Region(cell.begin_shapes_rec_touching(layer, db.DBox(min(xs), min(ys), max(xs), max(ys)).enlarged(1.0, 1.0)))
+        near.merge()
+        holders = []
+        for (x1, y1), (x2, y2) in edges:
+            middle = db.DPoint((x1 + x2) / 2, (y1 + y2) / 2).to_itype(layout.dbu)
+            holders.append({index for index, polygon in enumerate(near.each())
+                            if polygon.touches(db.Box(middle, middle).enlarged(1, 1))})
+        notch = bool(holders[0] & holders[1])
+        for (x1, y1), (x2, y2) in edges:
+            middle = db.DPoint((x1 + x2) / 2, (y1 + y2) / 2)
+            probe = db.DBox(middle, middle).enlarged(layout.dbu, layout.dbu)
+            names = set()
+            shapes = cell.begin_shapes_rec_touching(layer, probe)
+            while not shapes.at_end():
+                names.add(source_of(layout.cell(shapes.cell_index()).name, top))
+                shapes.next()
+            if not names:
+                sys.exit(f"short_edges: no {rule[:2]} shape at the marker edge {middle} of {rule}")
+            kinds.append("+".join(sorted(names)))
+        found[rule][" / ".join(sorted(kinds)) + (", one shape (notch)" if notch else ", two shapes")] += 1
+    return found
 
 
 def main():
@@ -73,6 +134,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect")
+    parser.add_argument("--sources", action="store_true")
     args = parser.parse_args()
     # KLayout writes a relative report path beside the input layout.
     out = pathlib.Path(args.out).resolve()
@@ -95,8 +157,13 @@ def main():
         held = ", ".join(f"{cell} {count}" for cell, count in cells[rule].most_common())
         lines.append(f"{rule:8} {counts[rule]:6}" + (f"   smallest gap {1000 * min(gaps):.1f} nm   in {held}" if gaps else ""))
     shown = [marker for marker in markers if marker[1] == args.top][:20]
-    for rule, _, x1, y1, x2, y2, gap in shown:
+    for rule, _, x1, y1, x2, y2, gap, _ in shown:
         lines.append(f"  {rule} at ({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f}) um, gap {1000 * gap:.1f} nm")
+    if args.sources:
+        lines.append("what drew the two edges of the top cell's markers:")
+        for rule, kinds in sorted(sources(gds, args.top, markers).items()):
+            for kind, count in kinds.most_common():
+                lines.append(f"  {rule:8} {count:6}   {kind}")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 

@@ -60,6 +60,7 @@ repair), marked as such.
 | Top global route | no overflow | 0, before and after repair | `runs/rtl_repair.rst` |
 | Top detailed route | no marker | 22 router markers after the second ECO's route of 24 passes, 9 of them against its own V6 obstruction, which the final database does not hold; sign-off reads 13 rule markers and 3 shorts; 47 after the first ECO's route | `runs/rtl_repair.rst` |
 | Top DRC and LVS | no marker, no short | DRC: no marker in the 226 of 1,128 windows that the deck ran on (26 M6.AUX.3 markers after the first ECO); LVS: 2 shorts, `bcast_tag[47]` to VDD at tile 2's core edge and one between signal nets in the hub's spine crossing | `runs/rtl_repair.rst` |
+| M1 to M3 spacing at short edges (ASAP7 design rule manual, section 3.12, S.2 to S.5) | no marker | tile: 12,178 markers, M1 10,164 and M3 2,014, smallest gap 18 nm against 25; none in the kit's cells alone; top not measured yet | `runs/short_edges.rst` |
 | Clock insertion over both levels | about 200 ps | top's port registers 578 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
 | Setup and hold in shift and capture, tile | slack >= 0 | met at every corner | `runs/rtl_repair.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | setup met; hold -18.9 ps in shift and -59.6 ps in capture at FF | `runs/rtl_repair.rst` |
@@ -137,6 +138,19 @@ Open, each with its figure in `signoff/pending`:
   in the hub's spine crossing. The drc group ran the deck on 226 of the
   die's 1,128 windows, as sign-off draws them. Flat timing in shift and
   capture has not run on the repaired RTL.
+- M1 to M3 gaps at short edges. The flow's deck, which sign-off's drc
+  group runs, drops every marker of the design rule manual's rules S.2 to
+  S.5 that touches an edge of another length class, so it reports no gap
+  between a short edge and a long one; this is a fault of the deck and
+  stands in `signoff/pending` as such (`drc_short_edges`, 'tool:'). The
+  own deck `signoff/decks/short_edges.drc` measures S.2 to S.5 and runs in
+  both levels' drc group. The tile holds 12,178 such gaps: on M1 between
+  the cells' pins and the router's V1 pads and between cells side by side,
+  on M3 between the supply via stacks' pads and signal wires; the kit's
+  cells alone hold none. The router's technology view allows 18 nm where
+  the manual asks 25 to 31, so a fix needs a routing view with the
+  manual's spacing and a new route of both levels, which has not been
+  tried (`runs/short_edges.rst`).
 - Clock insertion: the top's port registers receive the clock at 578 ps
   on average against about 200 ps over both levels. The tile's own tree
   takes about 258 ps. Group 3's registers in the west strip hang on leaves
@@ -166,7 +180,7 @@ package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the crossing simulation and its bad cases; the bench on a bad ring node; the tile abstract's script on a stray ring wire |
+| `make test` | what CI runs: lock, design, bench, coverage and mutants; the tile through global placement; the top's synthesis against the tile's floorplan views; the early checks; the floorplan check; the tile's scan map and shift simulation; the reset simulation; the crossing simulation and its bad cases; the bench on a bad ring node; the tile abstract's script on a stray ring wire; the short-edge deck on its cases |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-bad` | the bench's run `+test=random +seed=1` in Verilator, which must pass on the RTL and fail on a ring node whose threshold resets to 3 (`tests/cases/threshold_reset_low.py`) |
 | `make tile-abstract-bad` | the tile abstract's script (`scripts/tile_abstract.py`) must pass a small abstract whose ring wires lie in its pins' lanes, cut back the wires that end beside a neighbouring M5 pin's inner end, and refuse an abstract with a stray M2 wire |
@@ -177,6 +191,7 @@ package `rumur`).
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation, which also reads every register through the ring after power-up |
 | `make crossing-sim`, `make crossing-sim-bad` | `ring_node` alone in Icarus with a wire delay of 50 to 1,050 ps on each bit of the counter handshake's hold register, the first core reset edge swept across the ring's copy edge; every snapshot must be zero or the counters and every read at most 18 ring cycles old; the bad target must fail five broken copies of the handshake |
+| `make short-edges`, `make short-edges-bad` | the own deck `signoff/decks/short_edges.drc` alone on each level's final GDS: M1 to M3 spacing at short edges (the ASAP7 design rule manual, section 3.12, rules S.2 to S.5), which the flow's deck does not report; the bad target must find each gap of `tests/cases/short_edges_cases.py` that lies under its rule and none of those at it |
 | `make ir-maps` | the IR drop maps of both nets, both levels and both modes from the sign-off runs' node voltages |
 | `make signoff` | every level to GDS, both sign-off configurations of each level, the IR maps, flat timing of the final netlists in every mode and corner, and the checks above; the tile's two sign-off runs go beside the top's build, and the top's two beside flat timing, with their logs in `build/signoff_logs` |
 
