@@ -298,6 +298,14 @@ TOP_ECO_ROUTE  ?= whole
 # is part of the stage's stamp.
 TOP_ECO_THREADS ?= 14
 TOP_ECO_SCRIPT := $(TOP_FLOW)/eco_route$(if $(filter kept,$(TOP_ECO_ROUTE)),_kept).tcl
+# The repair route after it (eco_repair.tcl) routes again the nets at the
+# route's last markers and at signal wires over a tile's M6 shapes, and
+# those within a window around them: at most TOP_REPAIR_ROUNDS rounds of
+# TOP_REPAIR_PASSES passes each, the window TOP_REPAIR_WINDOW um in the
+# first round and doubled in each later one.
+TOP_REPAIR_ROUNDS ?= 3
+TOP_REPAIR_PASSES ?= 20
+TOP_REPAIR_WINDOW ?= 0.5
 
 .PHONY: top-eco
 
@@ -310,19 +318,27 @@ top-eco: top-route
 	$(call top_late_stage,5_4_eco_hold_shift,5_4_eco_hold,$(TOP_FLOW)/eco_hold.tcl,\
 	  $(TOP_BUILD)/5_4_eco_hold_shift.odb $(TOP_BUILD)/5_4_eco_hold_shift.changes,$(TOP_FAST_ENV) TOP_ECO_MODE=shift,$(TOP_FLOW)/eco_changes.tcl)
 	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold_shift,$(TOP_ECO_SCRIPT),\
-	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl)
+	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/tile_boxes.tcl)
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
 	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl $(TOP_FLOW)/route_report.tcl,\
 	  $(TOP_ECO_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\
 	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ECO_THREADS) TOP_ECO_PASSES=$(TOP_ECO_PASSES) \
 	    openroad -no_init -threads $(TOP_ECO_THREADS) -exit $(TOP_FLOW)/eco_detail.tcl \
 	    > $(TOP_BUILD)/logs/5_5_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_5_eco.log; exit 1; })
-	@cat $(TOP_BUILD)/reports/eco_route.txt $(TOP_BUILD)/reports/eco_detail.txt
+	$(call stamp_run,$(TOP_BUILD)/5_6_eco_repair.sha256,$(TOP_BUILD)/5_6_eco_repair.odb $(TOP_BUILD)/reports/eco_repair.txt,\
+	  $(TOP_BUILD)/5_5_eco.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_repair.tcl \
+	    $(TOP_FLOW)/tile_boxes.tcl flow/eco_reroute.tcl flow/eco_crossing.tcl,\
+	  $(TOP_ECO_THREADS) $(TOP_REPAIR_ROUNDS) $(TOP_REPAIR_PASSES) $(TOP_REPAIR_WINDOW) $(TOP_TOOLS),\
+	  $(TOP_ENV) $(TOP_TREE_ENV) TOP_THREADS=$(TOP_ECO_THREADS) TOP_REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) \
+	    TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) TOP_REPAIR_WINDOW=$(TOP_REPAIR_WINDOW) \
+	    openroad -no_init -threads $(TOP_ECO_THREADS) -exit $(TOP_FLOW)/eco_repair.tcl \
+	    > $(TOP_BUILD)/logs/5_6_eco_repair.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_6_eco_repair.log; exit 1; })
+	@cat $(TOP_BUILD)/reports/eco_route.txt $(TOP_BUILD)/reports/eco_detail.txt $(TOP_BUILD)/reports/eco_repair.txt
 
 # The DEF is given by its real path, because KLayout finds the LEFs named in
 # the technology file relative to the DEF's folder.
 top-final: top-eco
-	$(call top_late_stage,6_final,5_5_eco,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef)
+	$(call top_late_stage,6_final,5_6_eco_repair,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef)
 	@test -f $(TILE_GDS) || { echo "top-final: the tile's routed GDS $(TILE_GDS) does not exist; route the tile first or give TILE_GDS"; exit 1; }
 	$(call stamp_run,$(TOP_BUILD)/6_gds.sha256,$(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/crookston_iq_route.png,\
 	  $(TOP_BUILD)/6_final.sha256 $(TILE_GDS) $(TILE_LEF) $(TOP_CELL_GDS) flow/picture.py,\

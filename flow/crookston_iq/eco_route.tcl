@@ -41,27 +41,12 @@ note "$destroyed nets lose their wires"
 # (runs/rtl_repair.rst). final.tcl removes the obstructions again.
 set tech [[ord::get_db] getTech]
 set v6 [$tech findLayer V6]
-set m6 [$tech findLayer M6]
+source flow/crookston_iq/tile_boxes.tcl
 set margin [expr {int(round(0.15 * [$tech getDbUnitsPerMicron]))}]
 set landings 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "iq_tile"} continue
-  set orient [$inst getOrient]
-  if {$orient ni {R0 MY MX R180}} { utl::error FLW 144 "[$inst getName] stands in $orient, which the V6 obstruction does not transform" }
-  set box [$inst getBBox]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  foreach obstruction [$master getObstructions] {
-    if {[$obstruction getTechLayer] ne $m6} continue
-    lassign [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] x1 y1 x2 y2
-    if {$orient in {MY R180}} { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
-    if {$orient in {MX R180}} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
-    odb::dbObstruction_create $block $v6 \
-      [expr {[$box xMin] + $x1 - $margin}] [expr {[$box yMin] + $y1 - $margin}] \
-      [expr {[$box xMin] + $x2 + $margin}] [expr {[$box yMin] + $y2 + $margin}]
-    incr landings
-  }
+foreach box [tile_boxes $block [$tech findLayer M6] $margin] {
+  odb::dbObstruction_create $block $v6 {*}$box
+  incr landings
 }
 if {!$landings} { utl::error FLW 145 "no tile's abstract obstructs M6; the V6 obstruction has nothing to follow" }
 note "$landings V6 obstructions over the tiles' M6 obstruction"

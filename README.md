@@ -187,7 +187,7 @@ package `rumur`).
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-reroute`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, a new route of the nets at the ECO route's last markers, final database and GDS, and its views from the final database |
-| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew and setup repair, and hold repair in func and in shift, on the route's wires, then a new route of the whole netlist with no M7-to-M6 via over a tile, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`), final database with its SPEF, GDS and layout picture |
+| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew and setup repair, and hold repair in func and in shift, on the route's wires, then a new route of the whole netlist with no M7-to-M6 via over a tile, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`, then a repair route of the nets at that route's last markers and at any signal wire over a tile's M6 shapes, with the nets near them), final database with its SPEF, GDS and layout picture |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation, which also reads every register through the ring after power-up |
 | `make crossing-sim`, `make crossing-sim-bad` | `ring_node` alone in Icarus with a wire delay of 50 to 1,050 ps on each bit of the counter handshake's hold register, the first core reset edge swept across the ring's copy edge; every snapshot must be zero or the counters and every read at most 18 ring cycles old; the bad target must fail five broken copies of the handshake |
