@@ -108,3 +108,18 @@ A fix needs a routing view that carries the manual's S.2 to S.5 and a new
 route of both levels; it has not been tried. The miss stands in
 ``signoff/pending`` (``iq_tile:drc:own/short_edges/*``), and the deck's own
 fault in the ``drc_short_edges`` row, which starts with 'tool:'.
+
+``signoff run signoff/iq_tile.toml --only lock,drc -j 4`` on commit
+9a0fd9e (the same tile) ran the own deck on the whole GDS beside the
+flow's deck on 36 of the tile's 100 windows (566 s). The flow's deck's
+items passed; the own deck's four failing items stand under the pending
+row:
+
+.. code-block:: text
+
+   OPEN  drc          4 of 8 items passed, 566 s
+           fail own/short_edges/M1.S.2: 7184 of 'M1.S.2 : Min. tip-to-side spacing between two M1 edges, ...
+           fail own/short_edges/M1.S.4: 1944 of 'M1.S.4 : Min. tip-to-tip spacing between two M1 edges, both < 24 nm : 31nm' ...
+           fail own/short_edges/M1.S.5: 1036 of 'M1.S.5 : ...
+           fail own/short_edges/M3.S.2: 2014 of 'M3.S.2 : Min. tip-to-side spacing between two M3 edges, ...
+           note: the deck ran on 36 of the die's 100 windows; --seed draws others

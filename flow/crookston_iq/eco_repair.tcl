@@ -86,6 +86,11 @@ proc describe {faults} {
 # The root nets of the tree keep a double-spacing rule in the database,
 # which the router would also hold against their kept wires; it is lifted
 # for each route and put back after it, as in eco_detail.tcl.
+# The router can stop with DRT-1231, a pin without an access point, on a
+# net that keeps its wires; routing that net again in the same session
+# left another net with neither wires nor guides (runs/top_repair_route.rst),
+# so the stage stops and names the pin's net. Returns {violations pin}: the
+# count and an empty pin, or no count and the pin that stopped it.
 proc route_round {block passes drc} {
   set rules [dict create]
   foreach net [$block getNets] {
@@ -93,8 +98,13 @@ proc route_round {block passes drc} {
     dict set rules [$net getName] [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
   }
-  tee -variable route_log [list detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1]
+  set route_log ""
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1]} message]
   dict for {name rule} $rules { [$block findNet $name] setNonDefaultRule $rule }
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} { return [list "" $pin] }
+    error $message
+  }
   set violations ""
   foreach line [split $route_log \n] {
     regexp {Number of violations = (\d+)} $line -> violations
@@ -107,7 +117,31 @@ proc route_round {block passes drc} {
     if {[string first "violation type:" $text] >= 0} { utl::error FLW 157 "no violation count in the repair route's log" }
     set violations 0
   }
-  return $violations
+  return [list $violations ""]
+}
+
+# The net on a pin that the router named as having no access point
+proc pin_net {block pin} {
+  set at [string last / $pin]
+  set name [string range $pin 0 [expr {$at - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { utl::error FLW 160 "the router's pin $pin is on no instance of the database" }
+  set iterm [$inst findITerm [string range $pin [expr {$at + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 161 "the router's pin $pin is on no net" }
+  return [[$iterm getNet] getName]
+}
+
+# An incremental global route of the nets NAMES, after taking their wires
+proc route_globally {block names round} {
+  global_route -start_incremental -congestion_iterations 3 -allow_congestion
+  set wired [reroute_renew $block $names]
+  tee -variable grt_log {
+    global_route -end_incremental -congestion_iterations 3 -allow_congestion -verbose
+  }
+  if {![regexp {rerouting (\d+) nets} $grt_log -> routed]} { utl::error FLW 158 "no count of rerouted nets in the incremental route's log" }
+  lassign [reroute_guides $block] kept guided
+  note "round $round: $wired nets lost their wires, $routed routed globally, $guided guided, $kept keep their wires"
 }
 
 set markers [reroute_markers $block build/crookston_iq/reports/eco_drc.rpt]
@@ -133,17 +167,13 @@ while {([llength $markers] || [llength $landed]) && $round < $rounds} {
   dict for {name net} [reroute_nets_over $block $boxes $wired_layers] { dict set names $name 1 }
   note "round $round: [llength $faults] faults, [dict size $names] nets to route again ($named named by a fault, the rest within [um $reach] um)"
 
-  global_route -start_incremental -congestion_iterations 3 -allow_congestion
-  set wired [reroute_renew $block [dict keys $names]]
-  tee -variable grt_log {
-    global_route -end_incremental -congestion_iterations 3 -allow_congestion -verbose
-  }
-  if {![regexp {rerouting (\d+) nets} $grt_log -> routed]} { utl::error FLW 158 "no count of rerouted nets in the incremental route's log" }
-  lassign [reroute_guides $block] kept guided
-  note "round $round: $wired nets lost their wires, $routed routed globally, $guided guided, $kept keep their wires"
+  route_globally $block [dict keys $names] $round
 
   set drc build/crookston_iq/reports/eco_repair_drc_$round.rpt
-  set violations [route_round $block $passes $drc]
+  lassign [route_round $block $passes $drc] violations pin
+  if {$pin ne ""} {
+    utl::error FLW 162 "round $round: the router found no access point at $pin, on net [pin_net $block $pin]"
+  }
   set markers [reroute_markers $block $drc]
   if {[llength $markers] != $violations} { utl::error FLW 159 "the repair route counted $violations markers and reported [llength $markers]" }
   set landed [landings $block $landing_boxes]

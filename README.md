@@ -15,17 +15,25 @@ its layout is a new run from that RTL at the outline fixed at RTL freeze
 applies to it. The tile is built through its final database, GDS and
 views. Its whole sign-off runs in func and shift pass every group except
 slack and electrical: setup misses by 396.3 ps at SS, hold passes at every
-corner and mode, and 23 pins exceed the slew limit. The top on the tile's
-final views is built through a second ECO to its final database and GDS.
-Its whole sign-off runs in func and shift pass 20 groups, among them
-power, IR drop, bench, coverage, mutants and gate simulation. The drc
-group found no marker in the windows it ran on, and failed only because
-its pending row, written for the first ECO's 26 markers, was still in
-place; with the row removed, a drc run on its own passes
-(`runs/rtl_repair.rst`). Open are setup (-1,052.2 ps at SS) and hold
-(-59.6 ps at FF in capture), the clocks' skew and slew, 154 slew pins, 13
-routing markers and 2 LVS shorts (one of them a signal net to VDD), the
-tiles' scan inputs in the equivalence checks, and the tile's own OPEN
+corner and mode, and 23 pins exceed the slew limit. Its drc group, run
+again with the own deck for M1 to M3 gaps at short edges, which the flow's
+deck does not report, is open on 12,178 such gaps (`runs/short_edges.rst`).
+The top on the tile's final views is built through a second ECO to its
+final database and GDS. Its whole sign-off runs in func and shift pass 20
+groups, among them power, IR drop, bench, coverage, mutants and gate
+simulation. Its drc group found no marker in the 226 windows that it
+draws by default. The ECO route, rebuilt to the marker, runs
+`bcast_tag[47]` on M6 out of the end of tile 2's VDD strap at x =
+109.836 um, y = 251.264 to 251.296 um, where the GDS joins wire and strap
+into one M6 shape that bends (M6.AUX.3), in a window that the default
+draw leaves out; it is the LVS short of `bcast_tag[47]` to VDD. A repair
+route stage after the ECO route, which
+routes such nets again, has run on a rebuild of both levels but has not
+yet ended with a database (`runs/top_repair_route.rst`). Open are
+setup (-1,052.2 ps at SS) and hold (-59.6 ps at FF in capture), the
+clocks' skew and slew, 154 slew pins, 13 routing markers, the M6 bend and
+2 LVS shorts (one of them a signal net to VDD), the gaps at short edges,
+the tiles' scan inputs in the equivalence checks, and the tile's own OPEN
 verdict. The
 wakeup-select loop, the write-cycle snoop and the miss kill miss the clock
 after three timing attempts. Every open item stands in `signoff/pending`
@@ -59,7 +67,7 @@ repair), marked as such.
 | Tile detailed route | no marker | 6 router markers, all against the edge ring's keep-out, which the final database does not hold; sign-off's routing, DRC and LVS pass | `runs/rtl_repair.rst` |
 | Top global route | no overflow | 0, before and after repair | `runs/rtl_repair.rst` |
 | Top detailed route | no marker | 22 router markers after the second ECO's route of 24 passes, 9 of them against its own V6 obstruction, which the final database does not hold; sign-off reads 13 rule markers and 3 shorts; 47 after the first ECO's route | `runs/rtl_repair.rst` |
-| Top DRC and LVS | no marker, no short | DRC: no marker in the 226 of 1,128 windows that the deck ran on (26 M6.AUX.3 markers after the first ECO); LVS: 2 shorts, `bcast_tag[47]` to VDD at tile 2's core edge and one between signal nets in the hub's spine crossing | `runs/rtl_repair.rst` |
+| Top DRC and LVS | no marker, no short | DRC: no marker in the 226 of 1,128 windows that the deck ran on (26 M6.AUX.3 markers after the first ECO), and an M6 bend (M6.AUX.3) at (109.836, 251.264) um outside them, read from the rebuilt ECO route's wires (`runs/top_repair_route.rst`); LVS: 2 shorts, `bcast_tag[47]` to VDD at tile 2's core edge and one between signal nets in the hub's spine crossing | `runs/rtl_repair.rst` |
 | M1 to M3 spacing at short edges (ASAP7 design rule manual, section 3.12, S.2 to S.5) | no marker | tile: 12,178 markers, M1 10,164 and M3 2,014, smallest gap 18 nm against 25; none in the kit's cells alone; top not measured yet | `runs/short_edges.rst` |
 | Clock insertion over both levels | about 200 ps | top's port registers 578 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
 | Setup and hold in shift and capture, tile | slack >= 0 | met at every corner | `runs/rtl_repair.rst` |
@@ -135,8 +143,15 @@ Open, each with its figure in `signoff/pending`:
   at its buffer bound; 154 pins over the slew limit at SS; 13 routing
   markers and 2 LVS shorts: `bcast_tag[47]` comes down by a V6 via inside
   tile 2's core edge onto the tile's VDD strap, and two signal nets touch
-  in the hub's spine crossing. The drc group ran the deck on 226 of the
-  die's 1,128 windows, as sign-off draws them. Flat timing in shift and
+  in the hub's spine crossing. The `bcast_tag[47]` wire also makes an M6
+  bend with the strap's end (M6.AUX.3) in a window that the drc group's
+  default draw of 226 of the die's 1,128 windows leaves out. The repair
+  route stage that routes such nets again (`make top-repair`) has not yet
+  ended with a database: its first round's detailed route read 46,907
+  markers after pass 0 and 3,198 after pass 1 before the router stopped
+  on a pin without an access point, and routing that pin's net again in
+  the same session left another net with neither wires nor guides
+  (`runs/top_repair_route.rst`). Flat timing in shift and
   capture has not run on the repaired RTL.
 - M1 to M3 gaps at short edges. The flow's deck, which sign-off's drc
   group runs, drops every marker of the design rule manual's rules S.2 to
@@ -187,7 +202,8 @@ package `rumur`).
 | `make model` | the Murphi models (outside CI, about 2 minutes) |
 | `make tile-timing`, `make top-timing`, `make flat-timing` | both levels through placement, and flat timing over both |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-reroute`, `tile-final`, `tile-views` | the tile's tree, routing, hold, slew and clock-slew ECO on the routed database, a new route of the nets at the ECO route's last markers, final database and GDS, and its views from the final database |
-| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew and setup repair, and hold repair in func and in shift, on the route's wires, then a new route of the whole netlist with no M7-to-M6 via over a tile, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`, then a repair route of the nets at that route's last markers and at any signal wire over a tile's M6 shapes, with the nets near them), final database with its SPEF, GDS and layout picture |
+| `make top-cts`, `top-route-global`, `top-route`, `top-eco`, `top-final` | the top's tree, routing (stopped while the global route overflows), the ECO on the routed top (slew and setup repair, and hold repair in func and in shift, on the route's wires, then a new route of the whole netlist with no M7-to-M6 via over a tile, or of the changed nets with the other wires kept when `TOP_ECO_ROUTE=kept`), final database with its SPEF, GDS and layout picture |
+| `make top-repair` | the repair route on the ECO route's database: the nets at its last markers and at any signal wire over a tile's M6 shapes, with the nets near them, routed again with the other wires kept; it has not yet ended with a database, and the final stage does not read it |
 | `make check-floorplan`, `make check-cells` | the floorplan, scan, SLVT and hold-buffer targets |
 | `make scan-map`, `make scan-sim`, `make reset-sim`, `make reset-sim-netlist` | the shift-group and chain maps (`doc/scan_map.rst`), the shift simulation of every chain, and the four-state reset simulation, which also reads every register through the ring after power-up |
 | `make crossing-sim`, `make crossing-sim-bad` | `ring_node` alone in Icarus with a wire delay of 50 to 1,050 ps on each bit of the counter handshake's hold register, the first core reset edge swept across the ring's copy edge; every snapshot must be zero or the counters and every read at most 18 ring cycles old; the bad target must fail five broken copies of the handshake |
