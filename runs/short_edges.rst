@@ -123,3 +123,39 @@ row:
            fail own/short_edges/M1.S.5: 1036 of 'M1.S.5 : ...
            fail own/short_edges/M3.S.2: 2014 of 'M3.S.2 : Min. tip-to-side spacing between two M3 edges, ...
            note: the deck ran on 36 of the die's 100 windows; --seed draws others
+
+The top
+=======
+
+``python3 scripts/short_edges.py --gds build/crookston_iq/6_final.gds
+--top crookston_iq --sources`` on the top's final GDS of the rebuild in
+``runs/top_repair_route.rst`` (commit c8904a7; the final stage read the
+ECO route's database). The deck reports a marker inside the tile once,
+in cell ``iq_tile``, for all eight instances:
+
+.. code-block:: text
+
+   short_edges on 6_final.gds (top cell crookston_iq): 20779 markers, each counted once in the cell that holds it
+   M1.S.2    11190   smallest gap 18.0 nm   in iq_tile 7184, crookston_iq 4006
+   M1.S.4     3640   smallest gap 19.0 nm   in iq_tile 1944, crookston_iq 1696
+   M1.S.5     1746   smallest gap 18.0 nm   in iq_tile 1036, crookston_iq 710
+   M2.S.2 to M2.S.5, M1.S.3, M3.S.3 to M3.S.5: 0
+   M3.S.2     4203   smallest gap 18.0 nm   in crookston_iq 2189, iq_tile 2014
+   what drew the two edges of the top cell's markers:
+     M1.S.2     2668   cell / cell+via, two shapes
+     M1.S.2     1011   cell / cell+via, one shape (notch)
+     M1.S.2      327   cell / cell, two shapes
+     M1.S.4      926   cell / via, two shapes
+     M1.S.4      530   cell / cell+via, two shapes
+     M1.S.4      240   cell / cell+via, one shape (notch)
+     M1.S.5      677   cell / cell+via, one shape (notch)
+     M1.S.5       33   cell / cell, two shapes
+     M3.S.2     2183   supply via+wire / wire, two shapes
+     M3.S.2        4   via / via+wire, two shapes
+     M3.S.2        2   via / wire, two shapes
+
+The top's own cells and wires add 8,601 markers to the tile's: on M1
+6,052 between the cells' pins and the router's V1 pads and 360 between
+cells side by side, on M3 2,183 at the supply via stacks' pads and 6
+between routing vias and wires. Counted over the eight tile instances,
+the top's GDS holds 8 x 12,178 + 8,601 = 106,025 gaps at short edges.

@@ -68,7 +68,7 @@ repair), marked as such.
 | Top global route | no overflow | 0, before and after repair | `runs/rtl_repair.rst` |
 | Top detailed route | no marker | 22 router markers after the second ECO's route of 24 passes, 9 of them against its own V6 obstruction, which the final database does not hold; sign-off reads 13 rule markers and 3 shorts; 47 after the first ECO's route | `runs/rtl_repair.rst` |
 | Top DRC and LVS | no marker, no short | DRC: no marker in the 226 of 1,128 windows that the deck ran on (26 M6.AUX.3 markers after the first ECO), and an M6 bend (M6.AUX.3) at (109.836, 251.264) um outside them, read from the rebuilt ECO route's wires (`runs/top_repair_route.rst`); LVS: 2 shorts, `bcast_tag[47]` to VDD at tile 2's core edge and one between signal nets in the hub's spine crossing | `runs/rtl_repair.rst` |
-| M1 to M3 spacing at short edges (ASAP7 design rule manual, section 3.12, S.2 to S.5) | no marker | tile: 12,178 markers, M1 10,164 and M3 2,014, smallest gap 18 nm against 25; none in the kit's cells alone; top not measured yet | `runs/short_edges.rst` |
+| M1 to M3 spacing at short edges (ASAP7 design rule manual, section 3.12, S.2 to S.5) | no marker | tile: 12,178 markers, M1 10,164 and M3 2,014, smallest gap 18 nm against 25; top: 8,601 of its own besides the tiles' (M1 6,412, M3 2,189); none in the kit's cells alone | `runs/short_edges.rst` |
 | Clock insertion over both levels | about 200 ps | top's port registers 578 ps mean at SS, the tile's own tree 258 ps mean at its port registers; before the repair about 500 ps over both levels | `runs/rtl_repair.rst`, `runs/top_eco.rst` |
 | Setup and hold in shift and capture, tile | slack >= 0 | met at every corner | `runs/rtl_repair.rst` |
 | Setup and hold in shift and capture, top | slack >= 0 | setup met; hold -18.9 ps in shift and -59.6 ps in capture at FF | `runs/rtl_repair.rst` |
@@ -159,7 +159,8 @@ Open, each with its figure in `signoff/pending`:
   between a short edge and a long one; this is a fault of the deck and
   stands in `signoff/pending` as such (`drc_short_edges`, 'tool:'). The
   own deck `signoff/decks/short_edges.drc` measures S.2 to S.5 and runs in
-  both levels' drc group. The tile holds 12,178 such gaps: on M1 between
+  both levels' drc group. The tile holds 12,178 such gaps and the top
+  8,601 of its own besides its eight tiles': on M1 between
   the cells' pins and the router's V1 pads and between cells side by side,
   on M3 between the supply via stacks' pads and signal wires; the kit's
   cells alone hold none. The router's technology view allows 18 nm where
