@@ -318,7 +318,7 @@ top-eco: top-route
 	$(call top_late_stage,5_4_eco_hold_shift,5_4_eco_hold,$(TOP_FLOW)/eco_hold.tcl,\
 	  $(TOP_BUILD)/5_4_eco_hold_shift.odb $(TOP_BUILD)/5_4_eco_hold_shift.changes,$(TOP_FAST_ENV) TOP_ECO_MODE=shift,$(TOP_FLOW)/eco_changes.tcl)
 	$(call top_late_stage,5_5_eco_grt,5_4_eco_hold_shift,$(TOP_ECO_SCRIPT),\
-	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/tile_boxes.tcl)
+	  $(TOP_BUILD)/5_5_eco_grt.odb $(TOP_BUILD)/reports/eco_route.txt,,$(TOP_FLOW)/eco_place.tcl flow/eco_crossing.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/tile_boxes.tcl $(if $(filter kept,$(TOP_ECO_ROUTE)),flow/eco_reroute.tcl))
 	$(call stamp_run,$(TOP_BUILD)/5_5_eco.sha256,$(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/reports/eco_detail.txt,\
 	  $(TOP_BUILD)/5_5_eco_grt.sha256 $(TOP_FLOW)/setup.tcl $(TOP_SDC_ALL) $(TOP_VIEWS) $(TILE_TREE_LIB) $(TOP_FLOW)/eco_detail.tcl $(TOP_FLOW)/route_report.tcl,\
 	  $(TOP_ECO_THREADS) $(TOP_ECO_PASSES) $(TOP_TOOLS),\

@@ -67,24 +67,8 @@ set_global_routing_layer_adjustment M2-M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental -congestion_iterations 3 -allow_congestion
 
-set wired 0
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} { incr wired }
-  set fresh [odb::dbNet_create $block eco_route_net]
-  $fresh setSigType [$net getSigType]
-  $fresh setNonDefaultRule [$net getNonDefaultRule]
-  $fresh setDoNotTouch [$net isDoNotTouch]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-}
+source flow/eco_reroute.tcl
+set wired [reroute_renew $block [dict keys $rerouted]]
 note "[dict size $rerouted] nets to route again, $wired of them had wires"
 
 tee -variable route_log {
@@ -105,18 +89,7 @@ note "incremental global route of $routed nets, overflow $overflow"
 # The detailed router assigns tracks to every net that has guides, over
 # the wires that it already has, so the guides stay only on the nets
 # routed again. A net with neither stops the stage.
-set kept 0
-set guided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    if {![llength [$net getGuides]]} { utl::error FLW 134 "[$net getName] has neither wires nor guides" }
-    incr guided
-  }
-}
+lassign [reroute_guides $block] kept guided
 note "$kept nets keep their wires, $guided are routed from their guides"
 
 write_db build/crookston_iq/5_5_eco_grt.odb
