@@ -19,7 +19,8 @@
 # Nets routed again: the nets of the faults and every signal net with a
 # wire or via on M2 to M7 within the round's window around a fault.
 # The ECO route's V6 obstructions are still in the database and hold here
-# too; final.tcl removes them.
+# too. The final stage still reads the ECO route's database, not this
+# stage's (runs/top_repair_route.rst).
 
 set top_input build/crookston_iq/5_5_eco.odb
 set ::clock_tree_built 1
