@@ -120,3 +120,8 @@ sign-off run yet. The figures of the README and ``signoff/pending`` for
 the top remain those of the whole sign-off runs on the final database of
 the flow of commit 57532b0, whose ECO route this rebuild repeated to the
 marker.
+
+``signoff run signoff/crookston_iq.toml --only lock,drc --seed 1 -j 14``
+on this GDS passed lock and ran the own short-edge deck, and was stopped
+after about ten minutes, before the flow's deck had run on any window, to
+free the cores for CI; it gave no drc verdict.
