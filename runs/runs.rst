@@ -121,6 +121,8 @@ top, 352-row final views   ECO route, pass 24   -1,029.4    -1,965.0    -48.6   
 top, 352-row final views   sign-off, func       -1,029.4    -1,965.0    -48.6       n/r        26      3,716      ``rtl_repair.rst``
 top, second ECO            ECO route, pass 24   n/r         n/r         +10.0       0          22      n/r        ``rtl_repair.rst``
 top, second ECO            sign-off, func       -1,052.2    -1,973.0    -59.6       n/r        0       3,716      ``rtl_repair.rst``
+tile, rebuilt, own deck    final, drc           -396.0      -509.8      +6.0        0          12,178  5,668      ``short_edges.rst``
+top, repair route round 1  repair, pass 1       n/r         n/r         n/r         n/r        3,198   n/r        ``top_repair_route.rst``
 flat timing script         placement netlists   -663.9      -4,958.9    n/r         n/r        n/r     n/r        ``flat_speed.rst``
 bench and mutants          bench, mutants       n/a         n/a         n/a         n/a        n/a     n/a        ``bench_mutants.rst``
 models                     complete             n/a         n/a         n/a         n/a        n/a     n/a        ``model.rst``
@@ -202,4 +204,7 @@ area of the top's own cells. Its sign-off row gives the whole func run
 the same way, with the drc group's rule markers. The second ECO's route
 row gives the hold stages' own figure at FF and the router's markers; its
 sign-off row reads as the first ECO's, with the drc group's markers in
-the windows that it ran on.
+the windows that it ran on. The rebuilt tile's row gives its final stage's
+timing and, in the DRC column, the own short-edge deck's markers on its
+GDS; the repair route's row gives the router's markers after pass 1, where
+the round stopped.
